@@ -18,8 +18,11 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # M5 straps across the memories, whose supply pins run east to west on M4
+# The grid's halo is 1 um above and below a memory, half the rows' cut, so that the core straps reach the
+# first rail beyond the cut. With 2 um that rail had no via over a replay memory's whole width, and the
+# clock buffers on it dropped 0.52%.
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram_256x64 fakeregfile_128x64} \
-  -orient {R0 MY} -halo {2.0 2.0 2.0 2.0}
+  -orient {R0 MY} -halo {2.0 1.0 2.0 1.0}
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
