@@ -71,12 +71,15 @@ $(PORT)/placed.odb: $(STAMPS)/place-port.hash
 
 # Partition views for the top, one corner a session
 # The placed views let the top start; the final ones come from the routed partition with its clock tree.
-# $(1) stage of the partition's database, $(2) output folder
+# $(1) stage of the partition's database, $(2) the database, $(3) output folder
 define write_views
-	mkdir -p $(2)
-	$(call flow_script,icp_port,flow/scripts/write_views.tcl,views_slow,CORNERS=slow VIEWS_STAGE=$(1) VIEWS_OUT=$(abspath $(2)))
-	$(call flow_script,icp_port,flow/scripts/write_views.tcl,views_typ,CORNERS=typ VIEWS_STAGE=$(1) VIEWS_OUT=$(abspath $(2)))
-	$(call flow_script,icp_port,flow/scripts/write_views.tcl,views_fast,CORNERS=fast VIEWS_STAGE=$(1) VIEWS_OUT=$(abspath $(2)))
+	mkdir -p $(3)
+	$(call flow_script,icp_port,flow/scripts/write_views.tcl,views_slow,CORNERS=slow VIEWS_STAGE=$(1) \
+	  VIEWS_DB=$(abspath $(2)) VIEWS_OUT=$(abspath $(3)))
+	$(call flow_script,icp_port,flow/scripts/write_views.tcl,views_typ,CORNERS=typ VIEWS_STAGE=$(1) \
+	  VIEWS_DB=$(abspath $(2)) VIEWS_OUT=$(abspath $(3)))
+	$(call flow_script,icp_port,flow/scripts/write_views.tcl,views_fast,CORNERS=fast VIEWS_STAGE=$(1) \
+	  VIEWS_DB=$(abspath $(2)) VIEWS_OUT=$(abspath $(3)))
 endef
 
 # Picture of a layout, drawn by OpenROAD without a display
@@ -89,14 +92,14 @@ views-port: $(PORT_VIEWS)
 $(STAMPS)/views-port.hash: $(PORT)/placed.odb flow/icp_port/config.mk constraints/icp_port.sdc constraints/icp_port.flow.sdc \
   flow/scripts/write_views.tcl
 $(PORT_VIEWS) &: $(STAMPS)/views-port.hash
-	$(call write_views,3_place,$(PORT)/views)
+	$(call write_views,3_place,$(PORT)/placed.odb,$(PORT)/views)
 
 PORT_FINAL_VIEWS = $(addprefix $(PORT)/final_views/,icp_port.lef icp_port_slow.lib icp_port_typ.lib icp_port_fast.lib)
 final-views-port: $(PORT_FINAL_VIEWS)
-$(STAMPS)/final-views-port.hash: $(PORT)/final.def constraints/icp_port.sdc constraints/icp_port.flow.sdc \
+$(STAMPS)/final-views-port.hash: $(PORT)/eco/final.def constraints/icp_port.sdc constraints/icp_port.flow.sdc \
   flow/scripts/write_views.tcl
 $(PORT_FINAL_VIEWS) &: $(STAMPS)/final-views-port.hash
-	$(call write_views,6_final,$(PORT)/final_views)
+	$(call write_views,6_final,$(PORT)/eco/final.odb,$(PORT)/final_views)
 
 # Partition clock tree, with insertion delay and skew at both corners
 cts-port: $(PORT)/cts.odb
@@ -255,7 +258,7 @@ clock-report-port: $(PORT_CLOCK_REPORTS)
 $(PORT)/clock_%.txt: $(PORT)/final_views/icp_port_%.lib constraints/icp_port.func.sdc constraints/icp_port.sdc \
   scripts/clock_report.tcl
 	$(call flow_script,icp_port,scripts/clock_report.tcl,clock_report_$*,CORNERS=$* \
-	  CLOCK_REPORT_DB=$(abspath $(PORT)/final.odb) CLOCK_REPORT_SDC=$(abspath constraints/icp_port.func.sdc) \
+	  CLOCK_REPORT_DB=$(abspath $(PORT)/eco/final.odb) CLOCK_REPORT_SDC=$(abspath constraints/icp_port.func.sdc) \
 	  CLOCK_REPORT_SPEF=$(abspath $(PORT)/final_views/icp_port_$*.spef) CLOCK_REPORT_OUT=$(abspath $@))
 
 # Top clock tree on the lclk trunk, with the taps matched to the partitions' registers
@@ -283,9 +286,9 @@ $(TOP)/routed.odb: $(STAMPS)/route-top.hash
 
 # Top final database, DEF, GDS, netlist and picture
 final-top: $(TOP)/final.def
-$(STAMPS)/final-top.hash: $(TOP)/routed.odb $(PORT)/final.gds flow/taormina_icp/config.mk flow/scripts/picture.tcl
+$(STAMPS)/final-top.hash: $(TOP)/routed.odb $(PORT)/eco/final.gds flow/taormina_icp/config.mk flow/scripts/picture.tcl
 $(TOP)/final.def $(TOP)/final.gds &: $(STAMPS)/final-top.hash
-	$(call layout,taormina_icp,do-finish do-gds ADDITIONAL_GDS=$(abspath $(PORT)/final.gds))
+	$(call layout,taormina_icp,do-finish do-gds ADDITIONAL_GDS=$(abspath $(PORT)/eco/final.gds))
 	cp $(TOP_RESULTS)/6_final.odb $(TOP)/final.odb
 	cp $(TOP_RESULTS)/6_final.v $(TOP)/final.v
 	cp $(TOP_RESULTS)/6_final.spef $(TOP)/final.spef

@@ -58,7 +58,7 @@ sdc = ["constraints/taormina_icp.shift.sdc"]
 [[macro]]
 name = "icp_port"
 lef = "$port_views/icp_port.lef"
-gds = "build/icp_port/final.gds"
+gds = "build/icp_port/eco/final.gds"
 lib = { slow = "$port_views/icp_port_slow.lib", typical = "$port_views/icp_port_typ.lib", fast = "$port_views/icp_port_fast.lib" }
 
 # Kit memories, with models of their own because the kit's are stubs or have other ports

@@ -3,7 +3,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set stage $::env(VIEWS_STAGE)
-read_db $::env(RESULTS_DIR)/$stage.odb
+read_db $::env(VIEWS_DB)
 
 # Read the constraints without drivers, which the model would add to every arc
 # Behind a built tree the clocks are propagated and port budgets count from the mean clock arrival.
