@@ -146,10 +146,10 @@ $(PORT)/final.def $(PORT)/final.gds &: $(STAMPS)/final-port.hash
 PORT_ECO = $(PORT)/eco
 PORT_ECO_RESULTS = $(PORT)/flow/results/asap7/icp_port/eco
 eco-port: $(PORT_ECO)/final.gds
-$(STAMPS)/eco-port.hash: $(PORT)/final.def flow/icp_port/config.mk flow/scripts/icp_port_eco.tcl \
+$(STAMPS)/eco-port.hash: $(PORT)/final.def flow/icp_port/config.mk flow/scripts/route_eco.tcl \
   $(wildcard constraints/icp_port*.sdc)
 $(PORT_ECO)/final.def $(PORT_ECO)/final.gds &: $(STAMPS)/eco-port.hash
-	$(call flow_script,icp_port,flow/scripts/icp_port_eco.tcl,eco,FLOW_VARIANT=eco CORNERS='slow typ fast' \
+	$(call flow_script,icp_port,flow/scripts/route_eco.tcl,eco,FLOW_VARIANT=eco CORNERS='slow typ fast' \
 	  ECO_SOURCE=$(abspath $(PORT)/final.odb) ECO_OUT=$(abspath $(PORT_ECO)))
 	cp $(PORT_ECO)/final.def $(PORT_ECO_RESULTS)/6_final.def
 	$(call layout,icp_port,FLOW_VARIANT=eco do-gds)
@@ -295,6 +295,22 @@ $(TOP)/final.def $(TOP)/final.gds &: $(STAMPS)/final-top.hash
 	cp $(TOP_RESULTS)/6_final.gds $(TOP)/final.gds
 	cp $(TOP_RESULTS)/6_final.def $(TOP)/final.def
 	$(call picture,taormina_icp,$(TOP)/final.def,$(TOP)/taormina_icp.png)
+
+# Top slew and hold ECO on the routed database, with the partition's GDS merged again
+# The slew limit is the kit's 320 ps, with 5% in hand for the sign-off extraction.
+TOP_ECO = $(TOP)/eco
+TOP_ECO_RESULTS = $(TOP)/flow/results/asap7/taormina_icp/eco
+eco-top: $(TOP_ECO)/final.gds
+$(STAMPS)/eco-top.hash: $(TOP)/final.def $(PORT)/eco/final.gds flow/taormina_icp/config.mk flow/scripts/route_eco.tcl \
+  $(wildcard constraints/taormina_icp*.sdc)
+$(TOP_ECO)/final.def $(TOP_ECO)/final.gds &: $(STAMPS)/eco-top.hash
+	$(call flow_script,taormina_icp,flow/scripts/route_eco.tcl,eco,FLOW_VARIANT=eco CORNERS='slow fast' \
+	  ECO_SOURCE=$(abspath $(TOP)/final.odb) ECO_OUT=$(abspath $(TOP_ECO)) ECO_SLEW=1 ECO_MAX_SLEW=320 ECO_SLEW_MARGIN=5)
+	mkdir -p $(TOP_ECO_RESULTS)
+	cp $(TOP_ECO)/final.def $(TOP_ECO_RESULTS)/6_final.def
+	$(call layout,taormina_icp,FLOW_VARIANT=eco do-gds ADDITIONAL_GDS=$(abspath $(PORT)/eco/final.gds))
+	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO)/final.gds
+	$(call picture,taormina_icp,$(TOP_ECO)/final.def,$(TOP)/taormina_icp.png)
 
 # Top clock arrival of each corner, over the partitions' registers too
 TOP_CLOCK_REPORTS = $(TOP)/clock_slow.txt $(TOP)/clock_fast.txt

@@ -58,5 +58,9 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ICP_SCRIPTS)/post_cts.tcl
 
-# Hold margin for the flat timing of the block, which reads a few ps worse than the partition alone
+# Repair margins
+# Setup keeps 15 ps for the router's detours and the sign-off extraction, since repair to zero ended the
+# routed partition 0.14 ps short at SS. Hold keeps 10 ps for flat timing, which reads a few ps worse than
+# the partition alone.
+export SETUP_SLACK_MARGIN = 15
 export HOLD_SLACK_MARGIN = 10

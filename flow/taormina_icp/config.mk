@@ -23,6 +23,7 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(PLATFORM_DIR
   $(ICP_PORT_VIEWS)/icp_port.lef
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(ICP_PORT_VIEWS)/icp_port_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(ICP_PORT_VIEWS)/icp_port_fast.lib
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(ICP_PORT_VIEWS)/icp_port_typ.lib
 export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
@@ -61,6 +62,13 @@ export TRUNK_PARTITION_REPORT = icp_port $(ICP_ROOT)/build/icp_port/clock_slow.t
 # 125,000 tracks. The hook repairs timing alone, after the trunk's taps are matched.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(ICP_SCRIPTS)/taormina_icp_grt_repair.tcl
+
+# Repair margins
+# Setup keeps 15 ps for the router's detours and the sign-off extraction, as in the partition. Hold keeps
+# 10 ps because the partition's views model its pins' timing only at the boundary, and flat timing reads
+# crossing paths a few ps worse.
+export SETUP_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 10
 
 # M8 and M9 carry no resistance in the platform, which stops the drop analysis of the final report.
 export PRE_FINAL_REPORT_TCL = $(ICP_SCRIPTS)/layer_rc.tcl

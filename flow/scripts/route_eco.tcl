@@ -1,4 +1,4 @@
-# Hold ECO on the routed partition
+# Slew and hold ECO on a routed level
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -8,6 +8,7 @@ set out $::env(ECO_OUT)
 file mkdir $out
 set block [ord::get_db_block]
 set modes {func shift}
+set design $::env(DESIGN_NAME)
 set corners $::env(CORNERS)
 
 # Extract the wires and read them at every corner
@@ -26,7 +27,7 @@ proc read_wires {spef} {
 # Every command in the mode files sets its value again, so the last file read decides the mode.
 proc read_mode {mode} {
   set ::clock_tree_built 1
-  read_sdc $::env(ICP_ROOT)/constraints/icp_port.$mode.sdc
+  read_sdc $::env(ICP_ROOT)/constraints/$::design.$mode.sdc
   set_propagated_clock [all_clocks]
 }
 
@@ -100,6 +101,125 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     lappend unchanged $inst
   }
+}
+
+# Load pins over a transition limit at the slow corner, with the limit less a margin
+proc slew_violators {limit} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -scene slow
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)} $line -> pin line_limit slew]} {
+      if {$slew > $limit} {
+        lappend pins $pin
+      }
+    }
+  }
+  lsort -unique $pins
+}
+
+# Whether a net has a pin over the slew limit
+proc net_over {net_name limit} {
+  foreach pin [slew_violators $limit] {
+    if {[get_full_name [get_nets -of_objects [get_pins $pin]]] eq $net_name} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Size up a net's driver within its threshold voltage until the net meets the limit
+proc size_driver {net_name limit} {
+  set driver [lindex [get_pins -of_objects [get_nets $net_name] -filter "direction == output"] 0]
+  if {$driver eq "" || [$driver is_top_level_port]} {
+    return ""
+  }
+  set instance [$driver instance]
+  set master [get_property $instance ref_name]
+  set library_cell [lindex [get_lib_cells */$master] 0]
+  if {[get_property $library_cell area] >= 20.0} {
+    return ""
+  }
+  regexp {_ASAP7_75t_(\w+)$} $master -> threshold
+  set larger 0
+  foreach candidate [sta::find_equiv_cells $library_cell] {
+    set name [get_name $candidate]
+    if {$name eq $master} {
+      set larger 1
+      continue
+    }
+    if {!$larger || ![string match "*_ASAP7_75t_$threshold" $name] || [string match "*xp*" $name]} {
+      continue
+    }
+    replace_cell $instance $name
+    if {![net_over $net_name $limit]} {
+      return [list [get_full_name $instance] "[get_full_name $instance] $master to $name"]
+    }
+  }
+  replace_cell $instance $master
+  return ""
+}
+
+# Repair slew on the extracted wires, net by net
+# The driver of each net over the limit is sized up within its threshold voltage. Where no size serves, or
+# the driver is a partition's pin, a buffer goes halfway between the driver and its loads, and both halves
+# are sized again. The top runs this step, since its repair on the global routes leaves slew out.
+set slew_fixed {}
+if {[info exists ::env(ECO_SLEW)] && $::env(ECO_SLEW)} {
+  read_mode func
+  set slew_limit [expr {$::env(ECO_MAX_SLEW) * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+  set violators [slew_violators $slew_limit]
+  puts "ECO: [llength $violators] pins over [format %.0f $slew_limit] ps"
+  set done_nets {}
+  foreach pin_name $violators {
+    set net_name [get_full_name [get_nets -of_objects [get_pins $pin_name]]]
+    if {$net_name in $done_nets || ![net_over $net_name $slew_limit]} {
+      continue
+    }
+    lappend done_nets $net_name
+    set result [size_driver $net_name $slew_limit]
+    if {$result ne ""} {
+      lappend slew_fixed [lindex $result 0]
+      puts "ECO: slew on $net_name, [lindex $result 1]"
+      continue
+    }
+
+    # Split the net with a buffer halfway between its driver and its loads
+    set loads [get_pins -of_objects [get_nets $net_name] -filter "direction == input"]
+    set driver [lindex [get_pins -of_objects [get_nets $net_name] -filter "direction == output"] 0]
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+      lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $loads]}]
+    set y [expr {$sum_y / [llength $loads]}]
+    if {$driver ne "" && ![$driver is_top_level_port]} {
+      lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+      set x [expr {($x + $driver_x) / 2}]
+      set y [expr {($y + $driver_y) / 2}]
+    }
+    set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $loads -buffer_name eco_slew \
+      -net_name eco_slew_net]
+    [sta::sta_to_db_inst $buffer] setLocation $x $y
+    lappend slew_fixed [get_full_name $buffer]
+    set buffer_net [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]]
+    puts "ECO: slew on $net_name, [get_full_name $buffer] before [llength $loads] loads"
+    foreach half [list $net_name $buffer_net] {
+      if {[net_over $half $slew_limit]} {
+        set result [size_driver $half $slew_limit]
+        if {$result ne ""} {
+          lappend slew_fixed [lindex $result 0]
+          puts "ECO: slew on $half, [lindex $result 1]"
+        }
+      }
+    }
+  }
+  set left [slew_violators $slew_limit]
+  puts "ECO: [llength $slew_fixed] cells sized or added for slew, [llength $left] pins still over"
 }
 
 # Fix every hold miss with a delay cell on its own branch
@@ -202,6 +322,16 @@ foreach mode $modes {
   }
 }
 puts "ECO: [llength $added] delay cells added, [llength $swapped] buffers swapped, [llength $unfixed] ends left"
+foreach name $slew_fixed {
+  set inst [$block findInst $name]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend touched [$net getName]
+    }
+  }
+  lappend swapped $name
+}
 
 # Legalize the new and swapped cells alone
 foreach inst $unchanged {
@@ -235,6 +365,13 @@ check_placement
 # After the ECO
 read_wires $out/after.spef
 set failing [report_slack $report after]
+set slew_left {}
+if {[info exists ::env(ECO_SLEW)] && $::env(ECO_SLEW)} {
+  read_mode func
+  set slew_left [slew_violators $::env(ECO_MAX_SLEW)]
+  puts $report "after: [llength $slew_left] pins over $::env(ECO_MAX_SLEW) ps at the slow corner $slew_left"
+  puts "ECO: after, [llength $slew_left] pins over $::env(ECO_MAX_SLEW) ps at the slow corner"
+}
 close $report
 
 # Write the layout
@@ -246,7 +383,8 @@ write_verilog $out/final.v -remove_cells [find_physical_only_masters]
 
 # Fail on what the ECO left
 set markers [expr {[file exists $out/drc.rpt] ? [file size $out/drc.rpt] : 0}]
-if {$failing || [llength $unfixed] || $markers} {
-  error "ECO: $failing failing endpoints, [llength $unfixed] ends left unfixed, router report of $markers bytes"
+if {$failing || [llength $unfixed] || [llength $slew_left] || $markers} {
+  error "ECO: $failing failing endpoints, [llength $unfixed] ends left unfixed, [llength $slew_left] pins over the\
+    slew limit, router report of $markers bytes"
 }
 puts "ECO: every mode and corner meets setup and hold"
