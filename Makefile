@@ -24,7 +24,8 @@ TOP_RESULTS = $(TOP)/flow/results/asap7/taormina_icp/base
 .PHONY: all ci ci-checks ci-sources synth-port floorplan-port place-port views-port final-views-port cts-port grt-port \
         route-port final-port eco-port check-port check-port-rotated \
         check-placed-faults equiv-port equiv-placed-port early-port synth-top floorplan-top place-top check-top \
-        early-top band-top clock-report-port cts-top grt-top route-top final-top clock-report-top clean FORCE
+        early-top band-top clock-report-port cts-top grt-top route-top final-top eco-top clock-report-top \
+        signoff signoff-port signoff-top signoff-scripts clean FORCE
 all: place-top check-port check-top band-top
 
 # Content stamps
@@ -315,11 +316,11 @@ $(TOP_ECO)/final.def $(TOP_ECO)/final.gds &: $(STAMPS)/eco-top.hash
 # Top clock arrival of each corner, over the partitions' registers too
 TOP_CLOCK_REPORTS = $(TOP)/clock_slow.txt $(TOP)/clock_fast.txt
 clock-report-top: $(TOP_CLOCK_REPORTS)
-$(TOP)/clock_%.txt: $(TOP)/final.def $(PORT)/clock_%.txt constraints/taormina_icp.func.sdc constraints/taormina_icp.sdc \
+$(TOP)/clock_%.txt: $(TOP_ECO)/final.def $(PORT)/clock_%.txt constraints/taormina_icp.func.sdc constraints/taormina_icp.sdc \
   scripts/clock_report.tcl
 	$(call flow_script,taormina_icp,scripts/clock_report.tcl,clock_report_$*,CORNERS=$* \
-	  CLOCK_REPORT_DB=$(abspath $(TOP)/final.odb) CLOCK_REPORT_SDC=$(abspath constraints/taormina_icp.func.sdc) \
-	  CLOCK_REPORT_SPEF=$(abspath $(TOP)/final.spef) CLOCK_REPORT_PARTITIONS="icp_port $(abspath $(PORT)/clock_$*.txt)" \
+	  CLOCK_REPORT_DB=$(abspath $(TOP_ECO)/final.odb) CLOCK_REPORT_SDC=$(abspath constraints/taormina_icp.func.sdc) \
+	  CLOCK_REPORT_SPEF=$(abspath $(TOP_ECO)/after.spef) CLOCK_REPORT_PARTITIONS="icp_port $(abspath $(PORT)/clock_$*.txt)" \
 	  CLOCK_REPORT_OUT=$(abspath $@))
 
 # Top floorplan and scan check
@@ -330,6 +331,22 @@ check-top: $(TOP)/placed.odb scripts/check_floorplan.tcl
 band-top: $(TOP)/placed.odb flow/scripts/band_wire.tcl
 	$(call flow_script,taormina_icp,flow/scripts/band_wire.tcl,band_wire,BAND_OUT=$(abspath $(TOP)/band_wire.txt) \
 	  BAND_SYNTH=$(abspath $(TOP)/synth/taormina_icp.v))
+
+# Sign-off from a clean checkout
+# Both levels are rebuilt to GDS with their ECOs. Sign-off then judges each level, and the project's own
+# scripts measure what it does not, on the final netlists and layouts. Run it with make -k to see every miss.
+FINAL_CHECKS = CHECK_PORT_NETLIST=$(PORT)/eco/final.v CHECK_TOP_NETLIST=$(TOP_ECO)/final.v \
+  CHECK_PORT_DEF=$(PORT)/eco/final.def CHECK_TOP_DEF=$(TOP_ECO)/final.def
+signoff: signoff-port signoff-top signoff-scripts
+
+signoff-port: eco-port
+	signoff run signoff/icp_port.toml -j $(THREADS) --record
+
+signoff-top: eco-top $(PORT_FINAL_VIEWS)
+	signoff run signoff/taormina_icp.toml -j $(THREADS) --record
+
+signoff-scripts: eco-port eco-top clock-report-top
+	$(MAKE) $(FINAL_CHECKS) check-port check-top check-scan-port check-scan-top check-xprop check-slvt check-faults
 
 # Continuous integration
 # Sources and benches at both levels, then the partition through placement with its proof and checks, then

@@ -8,8 +8,8 @@ port_views = "build/icp_port/final_views"
 
 [files]
 synth = "build/taormina_icp/synth/taormina_icp.v"
-def = "build/taormina_icp/final.def"
-gds = "build/taormina_icp/final.gds"
+def = "build/taormina_icp/eco/final.def"
+gds = "build/taormina_icp/eco/final.gds"
 
 # Port budgets beyond the specification's functional ones
 # Shift keeps the functional budgets at its 10 ns period. Scan pins stand over their partitions and take
