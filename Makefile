@@ -5,6 +5,7 @@ STAMPS = $(BUILD)/stamps
 include tools/tools.mk
 include scripts/checks.mk
 include model/model.mk
+include scripts/bumps.mk
 
 # Sources
 RTL = rtl/icp_pkg.sv $(sort $(filter-out rtl/icp_pkg.sv,$(wildcard rtl/*.sv)))
@@ -342,7 +343,7 @@ signoff: signoff-port signoff-top signoff-scripts
 signoff-port: eco-port
 	signoff run signoff/icp_port.toml -j $(THREADS) --record
 
-signoff-top: eco-top $(PORT_FINAL_VIEWS)
+signoff-top: eco-top $(PORT_FINAL_VIEWS) bump-sources
 	signoff run signoff/taormina_icp.toml -j $(THREADS) --record
 
 signoff-scripts: eco-port eco-top clock-report-top

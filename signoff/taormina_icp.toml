@@ -1,5 +1,5 @@
 # taormina_icp sign-off configuration
-include = "signoff/taormina_icp.limits.toml"
+include = ["signoff/taormina_icp.limits.toml", "signoff/taormina_icp.bumps.toml"]
 design = "designs/taormina_icp.json"
 
 # The partition's views: routed by default, placed in CI
