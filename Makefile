@@ -6,6 +6,7 @@ include tools/tools.mk
 include scripts/checks.mk
 include model/model.mk
 include scripts/bumps.mk
+include scripts/flat.mk
 
 # Sources
 RTL = rtl/icp_pkg.sv $(sort $(filter-out rtl/icp_pkg.sv,$(wildcard rtl/*.sv)))
@@ -347,7 +348,7 @@ signoff-top: eco-top $(PORT_FINAL_VIEWS) bump-sources
 	signoff run signoff/taormina_icp.toml -j $(THREADS) --record
 
 signoff-scripts: eco-port eco-top clock-report-top
-	$(MAKE) $(FINAL_CHECKS) check-port check-top check-scan-port check-scan-top check-xprop check-slvt check-faults
+	$(MAKE) $(FINAL_CHECKS) check-port check-top check-scan-port check-scan-top check-xprop check-slvt check-faults flat-timing check-faults-flat
 
 # Continuous integration
 # Sources and benches at both levels, then the partition through placement with its proof and checks, then
