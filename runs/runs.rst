@@ -86,3 +86,14 @@ area in um2. A dash means that the stage was not reached.
      - 0
      - 14,751
      - r04_partition_signoff
+   * - 5
+     - icp_port
+     - 15ff802
+     - sign-off after the hold ECO
+     - +6.3
+     - 0
+     - +0.61
+     - 4
+     - 0
+     - 14,751
+     - r05_partition_grid_and_margins
