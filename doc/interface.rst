@@ -798,7 +798,9 @@ synchronizer in each domain that uses it.
    * - frst_n
      - The AHB-Lite subordinate and the fclk sides of the fabric FIFOs reset.
        Both fabric FIFOs reset as units: flits in them are lost, and the
-       injection path discards a partial flit.
+       injection path discards a partial flit. A flit that crossbar input 8
+       has requested but not yet been granted when the reset reaches lclk is
+       lost with the FIFO. A flit already granted is sent whole.
 
 While ``lrst_n`` alone is asserted, ``fab_out_valid`` is 0, and a flit that
 was cut is finished from the egress FIFO after the reset. ``hreadyout`` is 0

@@ -10,6 +10,7 @@ module icp_alloc (
   input  logic [8:0][3:0]  request_turn,
   input  logic [8:0]       tx_ready,
   input  logic [8:0][3:0]  credit_avail,
+  input  logic             inject_cancel,
   output logic [8:0]       grant,
   output logic [8:0][1:0]  grant_vc,
   output logic [8:0]       start,
@@ -96,6 +97,8 @@ module icp_alloc (
   logic [8:0][8:0]       wins;
   logic [8:0]            granted;
   logic [8:0][1:0]       won_vc;
+  logic [8:0]            started;
+  logic [8:0]            start_from_inject;
 
   // Resolve the port map and the credits of every logical direction a cycle ahead
   always_ff @(posedge clk) begin
@@ -130,6 +133,11 @@ module icp_alloc (
     port_q <= request_port;
     turn_q <= request_turn;
     ready_q <= tx_ready;
+
+    // Drop the injection request when the ingress FIFO resets
+    if (inject_cancel) begin
+      request_q[8] <= '0;
+    end
   end
 
   // First stage; a request taken before the enable fell may still be granted two cycles later
@@ -154,6 +162,9 @@ module icp_alloc (
           eligible[i][v] <= enable_q & request_q[i][v]
                           & credit_table[entry(port_q[i][4*v +: 4])][v][turn_q[i][v]];
         end
+      end
+      if (inject_cancel) begin
+        eligible[8] <= '0;
       end
     end
   end
@@ -190,6 +201,9 @@ module icp_alloc (
       chosen <= '0;
     end else begin
       chosen <= chosen_next;
+      if (inject_cancel) begin
+        chosen[8] <= 1'b0;
+      end
     end
   end
 
@@ -199,6 +213,7 @@ module icp_alloc (
       for (int i = 0; i < 9; i++) begin
         asks[o][i] = chosen[i] & chosen_target[i][o] & input_idle[i] & ~grant[i] & output_open[o];
       end
+      asks[o][8] = asks[o][8] & ~inject_cancel;
       claimed[o] = (asks[o] != 9'd0);
       wins[o] = pick(asks[o], input_first[o]);
     end
@@ -220,11 +235,12 @@ module icp_alloc (
     grant_vc <= chosen_vc;
     for (int o = 0; o < 9; o++) begin
       start_input[o] <= index(wins[o]);
+      start_from_inject[o] <= wins[o][8];
     end
     start_vc <= won_vc;
     if (!rst_n) begin
       grant <= '0;
-      start <= '0;
+      started <= '0;
       input_busy <= '0;
       output_busy <= '0;
       input_idle <= '1;
@@ -235,7 +251,7 @@ module icp_alloc (
       offered <= '0;
     end else begin
       grant <= granted;
-      start <= claimed;
+      started <= claimed;
       // Count an input busy from its grant register, which blocks it in the first cycle itself.
       // Move the VC pointer after every offer, won or lost, so that a VC whose output
       // stays not ready does not hold the other VCs of its input.
@@ -262,6 +278,12 @@ module icp_alloc (
         end
       end
     end
+  end
+
+  // Cancel the start of a flit that input 8 won in the cycle before its FIFO reset was seen.
+  // The injection path drops the grant of that flit, so the output must not wait for it.
+  for (genvar o = 0; o < 9; o++) begin : g_start
+    assign start[o] = started[o] & ~(inject_cancel & start_from_inject[o]);
   end
 
   // One grant per input and one start per output in any 8 cycles

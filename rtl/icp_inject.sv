@@ -60,6 +60,7 @@ module icp_inject (
   logic [2:0]        looked;
   logic [2:0]        lookup_slot;
   logic              flush;
+  logic              taken;
   logic              quiet;
   logic              stream_busy;
   logic              drop;
@@ -179,8 +180,7 @@ module icp_inject (
 
   assign request_turn = 4'b1111;
 
-  // Hold a FIFO that was reset until the lookups in flight are back and the queue is cleared.
-  // A grant may still come four cycles after the request fell, and its flit is then read.
+  // Hold a FIFO that was reset until the streams and lookups in flight are done and the queue is cleared
   assign fifo_hold = ~quiet | (entry_issued != 2'b00);
 
   // Write the hop list and the even VC of the class into beat 0
@@ -190,10 +190,14 @@ module icp_inject (
     header[HDR_VC_LSB] = 1'b0;
   end
 
+  // Stream no flit for a grant that meets the FIFO reset, because the reset discarded that flit.
+  // The allocator cancels the start of the same grant.
+  assign taken = grant & ~flush;
+
   // Stream the granted flit: read beats from t+3, present them from t+5. The slot is noted at the
   // grant (the head, or the one after a flit still being read), since a reset of the FIFO moves the head.
   always_ff @(posedge clk) begin
-    if (grant) begin
+    if (taken) begin
       stream_hops <= entry_hops[0];
       granted_slot <= fifo_head + {2'b00, (|grant_delay) | read_active};
     end
@@ -209,7 +213,7 @@ module icp_inject (
       data_pending <= 1'b0;
       beat_valid <= 1'b0;
     end else begin
-      grant_delay <= {grant_delay[0], grant};
+      grant_delay <= {grant_delay[0], taken};
       if (grant_delay[1]) begin
         read_active <= 1'b1;
       end else if (read_beat == 3'd7) begin
@@ -236,5 +240,7 @@ module icp_inject (
     grant |-> (entry_issued[0] && entry_done[0] && !entry_failed[0]));
   assert property (@(posedge clk) disable iff (!rst_n)
     grant |-> (grant_vc == {entry_class[0], 1'b0}));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    flush |=> !grant);
 
 endmodule

@@ -714,6 +714,7 @@ module taormina_icp (
     .request_turn({inject_request_turn, port_request_turn}),
     .tx_ready({eject_tx_ready, port_tx_ready}),
     .credit_avail({{4{eject_credit}}, port_credit_avail}),
+    .inject_cancel(~ingress_read_ready),
     .grant(grant),
     .grant_vc(grant_vc),
     .start(start),
