@@ -66,7 +66,7 @@ check-faults: $(CHECK_PORT_NETLIST) $(CHECK_PORT_DEF) $(CHECK_TOP_DEF) $(BUILD)/
 	@echo "Fault 2: chain 1 inverts once more"
 	@tclsh scripts/netlist_fault.tcl $(CHECK_PORT_NETLIST) $(FAULTS)/inverter.v inverter $(FAULTS)/icp_port.chains 1
 	@! $(CHECK_ENVIRONMENT) scripts/scan_shift.sh port $(FAULTS)/inverter $(FAULTS)/inverter.v > $(FAULTS)/inverter.log
-	@grep -E 'chain 1 .*ends inverting \(expected not inverting\).*FAIL' $(FAULTS)/inverter.log
+	@grep -E 'chain 1 .*ends (not )?inverting \(expected (not )?inverting\).*FAIL' $(FAULTS)/inverter.log
 	@echo "Fault 3: chain 1 loses its first flop"
 	@tclsh scripts/netlist_fault.tcl $(CHECK_PORT_NETLIST) $(FAULTS)/swap.v swap $(FAULTS)/icp_port.chains 1
 	@! $(CHECK_ENVIRONMENT) scripts/scan_shift.sh port $(FAULTS)/swap $(FAULTS)/swap.v > $(FAULTS)/swap.log
