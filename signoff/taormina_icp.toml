@@ -105,6 +105,11 @@ from = ["u_ingress.write_gray", "u_ingress.read_gray", "u_ingress.read_back", "u
 reason = "cyclic Gray pointers and reset handshakes of the fabric FIFOs, the AHB-Lite request and acknowledge toggles and the interrupt level cross through two-stage synchronizers"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_drain.fabric_stop", "u_fabric_in.halted"]
+reason = "the drain's stop request to the fabric input and the fabric input's halted status are levels held until the other side answers, and each crosses through a two-stage synchronizer"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_ingress.tag_store", "u_ahb.request_data", "u_ahb.request_write", "u_ahb.request_address", "u_ahb.response_error", "u_ahb.response_data"]
 reason = "FIFO tags are read under the synchronized write pointer, and the AHB-Lite request and response words hold still until their toggle has crossed"
@@ -114,3 +119,9 @@ reason = "FIFO tags are read under the synchronized write pointer, and the AHB-L
 module = "icp_drain"
 text = ["if (!csr_busy) begin"]
 reason = "csr_busy is always 0 here: the register bus serves one AHB-Lite transfer at a time, so the COMMAND write that starts GATING completes with no port access outstanding, and the next one is refused"
+
+# AHB-Lite
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans"]
+reason = "a transfer is taken when HTRANS[1] is set (NONSEQ or SEQ); HTRANS[0] only tells SEQ from NONSEQ and BUSY from IDLE, and this subordinate answers IDLE and BUSY alike with a zero-wait OKAY"

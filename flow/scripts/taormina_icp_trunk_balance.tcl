@@ -225,7 +225,17 @@ proc add_delay {kind object name} {
       -location [center_of [$iterm getInst]] -buffer_name $name -net_name $name]
     set_dont_touch $net
   }
-  return [$block findInst [get_full_name $inst]]
+
+  # Put the buffer in its load's fence, since the legalizer keeps cells of no fence out of every fence
+  set buffer [$block findInst [get_full_name $inst]]
+  foreach load [[[$buffer findITerm Y] getNet] getITerms] {
+    set group [[$load getInst] getGroup]
+    if {[$load getIoType] eq "INPUT" && $group ne "NULL"} {
+      $group addInst $buffer
+      break
+    }
+  }
+  return $buffer
 }
 
 # Return the delay buffers already in front of a group, from its registers back to its tap
