@@ -69,9 +69,9 @@ module taormina_icp_tb;
   end
 
   // Resets
-  logic       lrst_n = 1'b0;
-  logic       frst_n = 1'b0;
-  logic [7:0] rx_rst_n = 8'h00;
+  logic       lrst_n = 1'b1;
+  logic       frst_n = 1'b1;
+  logic [7:0] rx_rst_n = 8'hFF;
 
   // Link ports
   logic         rxclk [8];
@@ -729,6 +729,12 @@ module taormina_icp_tb;
 
   // Start-up shared by every run
   task automatic start_up();
+    // Assert every reset with a falling edge, which the asynchronous resets of the synchronizers need in
+    // simulation, since a flip-flop may start at 1
+    lrst_n = 1'b0;
+    frst_n = 1'b0;
+    rx_rst_n = 8'h00;
+
     for (int i = 0; i < 4096; i++) begin
       route_table[i] = '0;
       route_written[i] = 1'b0;
