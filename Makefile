@@ -7,6 +7,8 @@ include scripts/checks.mk
 include model/model.mk
 include scripts/bumps.mk
 include scripts/flat.mk
+include scripts/power.mk
+.DEFAULT_GOAL := all
 
 # Sources
 RTL = rtl/icp_pkg.sv $(sort $(filter-out rtl/icp_pkg.sv,$(wildcard rtl/*.sv)))
@@ -348,7 +350,8 @@ signoff-top: eco-top $(PORT_FINAL_VIEWS) bump-sources
 	signoff run signoff/taormina_icp.toml -j $(THREADS) --record
 
 signoff-scripts: eco-port eco-top clock-report-top
-	$(MAKE) $(FINAL_CHECKS) check-port check-top check-scan-port check-scan-top check-xprop check-slvt check-faults flat-timing check-faults-flat
+	$(MAKE) $(FINAL_CHECKS) check-port check-top check-scan-port check-scan-top check-xprop check-slvt check-faults flat-timing check-faults-flat \
+	  check-power-ratio check-faults-power
 
 # Continuous integration
 # Sources and benches at both levels, then the partition through placement with its proof and checks, then
@@ -362,8 +365,8 @@ ci-checks: ci-sources place-port check-port equiv-placed-port early-port check-x
 
 ci-sources:
 	mkdir -p $(BUILD)
-	signoff run signoff/icp_port.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_icp_port -j $(THREADS)
-	signoff run signoff/taormina_icp.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_taormina_icp -j $(THREADS)
+	signoff run signoff/icp_port.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_icp_port -j $(THREADS)
+	signoff run signoff/taormina_icp.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_taormina_icp -j $(THREADS)
 
 clean:
 	rm -rf $(PORT) $(TOP) $(STAMPS)
