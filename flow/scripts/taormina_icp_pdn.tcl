@@ -6,20 +6,22 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Rails, M5 and M6 straps for the top's own cells, M7 straps across the strip and an M8 and M9 mesh
-# The mesh is fed at bumps every 50 um, so its pitch is set by the drop across it. On the top of run 3 the
-# grid analysis estimated about 3% at a 25 um pitch and 1.2% at 6.25 um. The offset puts a VDD and VSS pair
-# under each bump site.
-# The M7 straps cross every partition and feed its M6 supply pins. pdngen's default via arrays break the
-# cut spacing above M6, so every connection from M6 up has its cut pitch.
+# Rails, M5, M6 and M7 straps, and an M8 and M9 mesh fed at the bumps
+# The top is fed at bumps every 50 um. On the top of run 6, sign-off measured 2.57% of drop with M5 to M7 at a
+# 5.4 um pitch and 1.6 um M8 and M9 straps, mostly north of the last VDD bump row over the fabric FIFO memories
+# and the center's logic. A grid analysis loaded with that run's instance power read 2.10% for that grid and
+# 1.08% with M5, M6 and M7 at 2.7 um and the mesh widened: the M6 pitch gave most of the gain, and wider M6
+# straps at 5.4 um did not. The M8 and M9 straps stay under the layers' 2 um width limit, and the offset keeps
+# a VDD and VSS pair under each bump site. The M7 straps cross every partition and feed its M6 supply pins.
+# pdngen's default via arrays break the cut spacing above M6, so every connection from M6 up has its cut pitch.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 6.25 -offset 3.87
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 6.25 -offset 3.87
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 1.9 -spacing 1.0 -pitch 6.25 -offset 3.72
+add_pdn_stripe -grid core -layer M9 -width 1.9 -spacing 1.0 -pitch 6.25 -offset 3.72
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
