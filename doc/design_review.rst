@@ -6,7 +6,8 @@ plan alone, by working concrete cases through it. Each row below is a fault
 that was shown with such a case, together with the change made to the design
 and the bench run or flow run that covers it. Rows 1 to 14 come from the first
 review and rows 15 to 20 from a second review of the plan. Row 21 records a
-limit that is not a fault.
+limit that is not a fault. Faults and gaps found later, by the benches, the
+layout runs or by reading the RTL, are listed after the table.
 
 Bench runs are named by level and test (``icp_port`` bench or top bench, and
 ``test=NAME``). A row stays open until its run has passed, and then gives the commit
@@ -214,3 +215,49 @@ of the passing run.
      - None. Line rate is measured on transit traffic between link ports.
      - top bench ``test=workload``
      - passed at 8ca479a
+
+Findings during implementation
+------------------------------
+
+These were found after the review, by a failing run, a probe or by reasoning
+about the RTL. Each stays listed, with its state, whether or not it was
+fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - finding
+     - action
+     - state
+   * - After ``frst_n`` mid-traffic, the allocator could still grant crossbar
+       input 8 within its four-cycle request lag, and the injection path
+       streamed the reset head under a discarded flit's route (top bench
+       ``test=reset_fabric``, flow 65 flit 29 on port 5).
+     - Input 8's decisions are cleared while the ingress FIFO is not ready,
+       and a grant from the cycle before is dropped with its output start.
+     - fixed at c05c4aa; the bench's fixed reset moment does not reach the
+       one-cycle case, which a 64-point sweep in a scratch bench did
+   * - The fabric FIFOs' read-side registers use the asynchronously asserted
+       unit reset as a synchronous reset. When the reset asserts close to a
+       clock edge, the head pointer and the ready register can see it in
+       different cycles, so for one cycle a grant can meet a reset head with
+       ready still high.
+     - A registered flag of the reset seen on the read side would close the
+       window. Not changed.
+     - open, found by reading the RTL; no bench run reaches it
+   * - The interface's rule that a granted flit's first beat comes before any
+       later flit of its input is not checked while a replay runs on the
+       output.
+     - none
+     - open, a bench gap
+   * - ``xb_rx_req_port``, ``xb_rx_req_turn`` and ``xb_rx_credit`` have no
+       reset and are unknown while their valid is low.
+     - The allocator reads them only with valid, and the four-state check
+       judges control outputs only.
+     - open, no functional effect seen
+   * - ``RX_FIFO_DEPTH`` of 7 and 8 passed the partition bench only in a
+       scratch build.
+     - none; the design is built at 6
+     - open, no make target runs the other depths
+
