@@ -310,7 +310,8 @@ $(STAMPS)/eco-top.hash: $(TOP)/final.def $(PORT)/eco/final.gds flow/taormina_icp
   $(wildcard constraints/taormina_icp*.sdc)
 $(TOP_ECO)/final.def $(TOP_ECO)/final.gds &: $(STAMPS)/eco-top.hash
 	$(call flow_script,taormina_icp,flow/scripts/route_eco.tcl,eco,FLOW_VARIANT=eco CORNERS='slow fast' \
-	  ECO_SOURCE=$(abspath $(TOP)/final.odb) ECO_OUT=$(abspath $(TOP_ECO)) ECO_SLEW=1 ECO_MAX_SLEW=320 ECO_SLEW_MARGIN=5)
+	  ECO_SOURCE=$(abspath $(TOP)/final.odb) ECO_OUT=$(abspath $(TOP_ECO)) ECO_SLEW=1 ECO_MAX_SLEW=320 ECO_SLEW_MARGIN=5 \
+	  ECO_SETUP=1 ECO_SETUP_MARGIN=5)
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_ECO)/final.def $(TOP_ECO_RESULTS)/6_final.def
 	$(call layout,taormina_icp,FLOW_VARIANT=eco do-gds ADDITIONAL_GDS=$(abspath $(PORT)/eco/final.gds))

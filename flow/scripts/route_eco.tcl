@@ -93,14 +93,57 @@ puts $report [format "%-7s %-6s %-6s %9s %5s %9s %5s %9s" stage mode corner setu
 read_wires $out/before.spef
 report_slack $report before
 
-# Open the layout for edits
-remove_fillers
-global_route -start_incremental
-set unchanged {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend unchanged $inst
+# Open the layout for edits and return the placed cells
+proc open_layout {} {
+  remove_fillers
+  global_route -start_incremental
+  set unchanged {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend unchanged $inst
+    }
   }
+  return $unchanged
+}
+
+# Signal nets on a cell's pins
+proc nets_of {name} {
+  set nets {}
+  foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend nets [$net getName]
+    }
+  }
+  return $nets
+}
+
+# Legalize the new and changed cells alone, reroute the nets on their pins, then fill and connect supplies
+proc close_layout {unchanged changed nets} {
+  set block [ord::get_db_block]
+  foreach inst $unchanged {
+    if {[$inst getName] in $changed} {
+      continue
+    }
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst $unchanged {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  foreach name [lsort -unique $nets] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "ECO: rerouting $name"
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::out/drc.rpt -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
 }
 
 # Load pins over a transition limit at the slow corner, with the limit less a margin
@@ -138,7 +181,7 @@ proc size_driver {net_name limit} {
   set instance [$driver instance]
   set master [get_property $instance ref_name]
   set library_cell [lindex [get_lib_cells */$master] 0]
-  if {[get_property $library_cell area] >= 20.0} {
+  if {[get_property $library_cell area] >= 20.0 || [[sta::sta_to_db_inst $instance] getPlacementStatus] ne "PLACED"} {
     return ""
   }
   regexp {_ASAP7_75t_(\w+)$} $master -> threshold
@@ -164,9 +207,10 @@ proc size_driver {net_name limit} {
 # Repair slew on the extracted wires, net by net
 # The driver of each net over the limit is sized up within its threshold voltage. Where no size serves, or
 # the driver is a partition's pin, a buffer goes halfway between the driver and its loads, and both halves
-# are sized again. The top runs this step, since its repair on the global routes leaves slew out.
-set slew_fixed {}
-if {[info exists ::env(ECO_SLEW)] && $::env(ECO_SLEW)} {
+# are sized again. The top runs this step, since its repair on the global routes leaves slew out. The cells
+# sized or added are returned.
+proc fix_slew {} {
+  set slew_fixed {}
   read_mode func
   set slew_limit [expr {$::env(ECO_MAX_SLEW) * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
   set violators [slew_violators $slew_limit]
@@ -220,6 +264,36 @@ if {[info exists ::env(ECO_SLEW)] && $::env(ECO_SLEW)} {
   }
   set left [slew_violators $slew_limit]
   puts "ECO: [llength $slew_fixed] cells sized or added for slew, [llength $left] pins still over"
+  return $slew_fixed
+}
+
+# Open the layout and repair slew
+set unchanged [open_layout]
+set slew_fixed {}
+if {[info exists ::env(ECO_SLEW)] && $::env(ECO_SLEW)} {
+  set slew_fixed [fix_slew]
+}
+
+# Repair setup by threshold voltage and size alone
+# Swaps keep the wires, and a larger cell moves only as far as legalizing needs. No buffer is added or
+# removed, so that every other net keeps its routes.
+if {[info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP)} {
+  read_mode func
+  set before_masters {}
+  foreach inst [$block getInsts] {
+    dict set before_masters [$inst getName] [[$inst getMaster] getName]
+  }
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap,size -skip_pin_swap \
+    -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down
+  set setup_fixed 0
+  dict for {name master} $before_masters {
+    set inst [$block findInst $name]
+    if {[[$inst getMaster] getName] ne $master} {
+      lappend slew_fixed $name
+      incr setup_fixed
+    }
+  }
+  puts "ECO: setup repair swapped or sized $setup_fixed cells"
 }
 
 # Fix every hold miss with a delay cell on its own branch
@@ -323,54 +397,37 @@ foreach mode $modes {
 }
 puts "ECO: [llength $added] delay cells added, [llength $swapped] buffers swapped, [llength $unfixed] ends left"
 foreach name $slew_fixed {
-  set inst [$block findInst $name]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      lappend touched [$net getName]
-    }
-  }
+  lappend touched {*}[nets_of $name]
   lappend swapped $name
 }
-
-# Legalize the new and swapped cells alone
-foreach inst $unchanged {
-  if {[$inst getName] in $swapped} {
-    continue
-  }
-  $inst setPlacementStatus LOCKED
-}
-detailed_placement
-foreach inst $unchanged {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-
-# Reroute the nets of the new and swapped cells
-foreach name [lsort -unique $touched] {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  puts "ECO: rerouting $name"
-}
-global_route -end_incremental
-detailed_route -output_drc $out/drc.rpt -verbose 1
-
-# Fill and connect supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+close_layout $unchanged $swapped $touched
 
 # After the ECO
+# New routes can take a net back over the slew limit, so slew is repaired again on the new wires, twice at most.
 read_wires $out/after.spef
-set failing [report_slack $report after]
 set slew_left {}
-if {[info exists ::env(ECO_SLEW)] && $::env(ECO_SLEW)} {
+for {set round 1} {$round <= 3} {incr round} {
+  if {!([info exists ::env(ECO_SLEW)] && $::env(ECO_SLEW))} {
+    break
+  }
   read_mode func
   set slew_left [slew_violators $::env(ECO_MAX_SLEW)]
+  puts "ECO: round $round, [llength $slew_left] pins over $::env(ECO_MAX_SLEW) ps at the slow corner"
+  if {![llength $slew_left] || $round == 3} {
+    break
+  }
+  set unchanged [open_layout]
+  set changed [fix_slew]
+  set nets {}
+  foreach name $changed {
+    lappend nets {*}[nets_of $name]
+  }
+  close_layout $unchanged $changed $nets
+  read_wires $out/after.spef
+}
+set failing [report_slack $report after]
+if {[llength $slew_left]} {
   puts $report "after: [llength $slew_left] pins over $::env(ECO_MAX_SLEW) ps at the slow corner $slew_left"
-  puts "ECO: after, [llength $slew_left] pins over $::env(ECO_MAX_SLEW) ps at the slow corner"
 }
 close $report
 
