@@ -72,8 +72,17 @@ Sign-off
 and the ``ir`` item fails only because ``signoff/pending`` still listed it,
 so the row was removed. ``record`` failed because the run was made without
 ``--record`` and its power, 72.0 mW, differs from the 70.4 mW recorded in
-run 4. The partition is signed off again with ``make signoff-port``, which
-records its figures.
+run 4.
+
+A second whole run on the same database, with the row removed and with
+``--record``, ended ``SIGNOFF PASS icp_port: 27 passed`` (started at commit
+b0b3205, 20.5 minutes on 6 threads), and its figures are in
+``runs/signoff.csv``::
+
+    figures: bench_link_beats_per_kcycle=999 synth_cells=26229 die_area_um2=15290 core_area_um2=14751
+    cell_area_um2=5222.1 wire_length_um=2.4299e+05 power_mw=72.009 period_ns=0.9033 setup_slack_ns=0.006335
+    hold_slack_ns=0.000611 timed_endpoints=29584
+    SIGNOFF PASS icp_port: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 .. list-table:: Sign-off figures, run 4 and run 5
    :header-rows: 1
