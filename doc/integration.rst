@@ -2,7 +2,7 @@ Taormina-ICP integration notes
 ==============================
 
 Taormina-ICP is delivered as one hardened block, ``taormina_icp``, with eight
-``icp_port`` partitions inside it. It is a strip of about 1,426 um by 203 um
+``icp_port`` partitions inside it. It is a strip of 1,503.5 um by 212.5 um
 that you place between the SerDes PHY column and the matrix-engine array. The
 PHY pins of port N are on the south edge under ``u_portN``, ``lclk`` enters
 at the middle of the south edge, and the fabric, AHB-Lite and ``fclk`` pins

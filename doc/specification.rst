@@ -378,9 +378,27 @@ Floorplan
 
 The block is a strip of about 7:1 between the SerDes PHY column on its south
 edge and the matrix-engine array on its north edge, whose spacing fixes its
-height. The first estimate is 1,426 um by 203 um (about 290,000 um2). The
-exact outline follows from the partition's area at trial synthesis and is
-fixed at RTL freeze.
+height. The first estimate was 1,426 um by 203 um (about 290,000 um2). The
+outline follows from the partition's synthesized area at 53% utilization, the
+channels, the band and the center, and was fixed at RTL freeze. The regions
+below give the plan's widths; the built strip is wider, because the partition
+came out larger.
+
+.. list-table:: Outline at RTL freeze (``flow/scripts/icp_port_outline.tcl`` and ``flow/scripts/taormina_icp_outline.tcl``)
+   :header-rows: 1
+
+   * - item
+     - size
+   * - partition die
+     - 149.418 um by 102.330 um (15,290 um2), core inset 1.08 um
+   * - channels between partitions, and beside the center and route tables
+     - 10 of 9.6 um
+   * - center and route table regions
+     - 140 um and 2 x 35 um
+   * - south strip and band
+     - 8 um and 100 um
+   * - top die
+     - 1,503.522 um by 212.490 um (319,483 um2), core inset 1.08 um
 
 .. list-table:: Regions from west to east
    :header-rows: 1

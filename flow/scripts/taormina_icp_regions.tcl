@@ -31,15 +31,17 @@ proc fence {name x0 y0 x1 y1 pattern} {
   puts "Fence $name holds $count cells"
 }
 
-# Route table banks beside their memories at the strip's ends
+# Route table banks beside their memories at the strip's ends, above the south strip
 # Left free, the placer pulls the banks' registers to the center and stretches the memory's own
 # read and write paths across half the strip, which the pipeline gives to the center's registers.
-fence route_west $core_x0 $core_y0 [expr {$core_x0 + $route_table}] $core_y1 {u_route_table.u_west.*}
-fence route_east [expr {$core_x1 - $route_table}] $core_y0 $core_x1 $core_y1 {u_route_table.u_east.*}
+# The fences stop at the south strip, where the route table gates have fences of their own: fences that
+# overlap pass the router's own check but fail OpenROAD's once the DEF is read back.
+set strip_top [expr {$core_y0 + $south_strip}]
+fence route_west $core_x0 $strip_top [expr {$core_x0 + $route_table}] $core_y1 {u_route_table.u_west.*}
+fence route_east [expr {$core_x1 - $route_table}] $strip_top $core_x1 $core_y1 {u_route_table.u_east.*}
 
 # Regional gates and their enable flip-flops in the south strip
 # Each partition's gate stands under the partition's lclk pin, and the gates of the top's regions under them.
-set strip_top [expr {$core_y0 + $south_strip}]
 for {set port 0} {$port < 8} {incr port} {
   set box [[[$block findInst u_port$port] findITerm lclk] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
