@@ -97,3 +97,25 @@ area in um2. A dash means that the stage was not reached.
      - 0
      - 14,751
      - r05_partition_grid_and_margins
+   * - 6
+     - taormina_icp
+     - c05c4aa
+     - ECO, whole sign-off stopped during DRC
+     - +25.2
+     - 0
+     - +6.5
+     - 1,402 edges, 1 track each
+     - 0
+     - 315,781
+     - r06_top_eco_and_first_whole_signoff
+   * - 7
+     - taormina_icp
+     - e00adf3
+     - ECO, whole sign-off stopped at placement
+     - +5.6
+     - 0
+     - +3.0
+     - 905 edges, 1 track each
+     - 0
+     - 315,781
+     - r07_top_grid_and_setup_eco
