@@ -131,7 +131,7 @@ proc close_layout {unchanged changed nets} {
   foreach inst $unchanged {
     $inst setPlacementStatus PLACED
   }
-  check_placement
+  check_placement -verbose
   foreach name [lsort -unique $nets] {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
@@ -197,7 +197,7 @@ proc size_driver {net_name limit} {
     }
     replace_cell $instance $name
     if {![net_over $net_name $limit]} {
-      return [list [get_full_name $instance] "[get_full_name $instance] $master to $name"]
+      return [list [[sta::sta_to_db_inst $instance] getName] "[get_full_name $instance] $master to $name"]
     }
   }
   replace_cell $instance $master
@@ -246,10 +246,19 @@ proc fix_slew {} {
       set x [expr {($x + $driver_x) / 2}]
       set y [expr {($y + $driver_y) / 2}]
     }
+
+    # Move a point over a partition or memory to the first load, since no row is free under a block
+    foreach box $::block_boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+        lassign [[sta::sta_to_db_pin [lindex $loads 0]] getAvgXY] found x y
+        break
+      }
+    }
     set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $loads -buffer_name eco_slew \
       -net_name eco_slew_net]
     [sta::sta_to_db_inst $buffer] setLocation $x $y
-    lappend slew_fixed [get_full_name $buffer]
+    lappend slew_fixed [[sta::sta_to_db_inst $buffer] getName]
     set buffer_net [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]]
     puts "ECO: slew on $net_name, [get_full_name $buffer] before [llength $loads] loads"
     foreach half [list $net_name $buffer_net] {
@@ -265,6 +274,15 @@ proc fix_slew {} {
   set left [slew_violators $slew_limit]
   puts "ECO: [llength $slew_fixed] cells sized or added for slew, [llength $left] pins still over"
   return $slew_fixed
+}
+
+# Outlines of the partitions and memories
+set block_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend block_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
 }
 
 # Open the layout and repair slew
@@ -350,9 +368,9 @@ foreach mode $modes {
       set cell [try_cells $instance $pin_name]
       if {$cell ne ""} {
         set fixed "[get_full_name $instance] $master to $cell"
-        lappend swapped [get_full_name $instance]
+        lappend swapped [[sta::sta_to_db_inst $instance] getName]
         foreach net_pin [get_pins -of_objects $instance] {
-          lappend touched [get_full_name [get_nets -of_objects $net_pin]]
+          lappend touched [[sta::sta_to_db_net [get_nets -of_objects $net_pin]] getName]
         }
         break
       }
@@ -371,15 +389,15 @@ foreach mode $modes {
         }
       }
       if {$chosen ne "" && $chosen_setup >= $setup_margin} {
-        set old_net [get_full_name [get_nets -of_objects [get_pins $chosen]]]
+        set old_net [[sta::sta_to_db_net [get_nets -of_objects [get_pins $chosen]]] getName]
         set buffer [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [get_pins $chosen] \
           -buffer_name eco_hold -net_name eco_hold_net]
-        set name [get_full_name $buffer]
+        set name [[sta::sta_to_db_inst $buffer] getName]
         set cell [try_cells $buffer $chosen]
         if {$cell ne ""} {
           set fixed "$name $cell before $chosen"
           lappend added $name
-          lappend touched $old_net [get_full_name [get_nets -of_objects [get_pins $chosen]]]
+          lappend touched $old_net [[sta::sta_to_db_net [get_nets -of_objects [get_pins $chosen]]] getName]
         } else {
           remove_buffers [list $name]
         }
