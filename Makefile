@@ -350,8 +350,8 @@ signoff-port: eco-port
 signoff-top: eco-top $(PORT_FINAL_VIEWS) bump-sources
 	signoff run signoff/taormina_icp.toml -j $(THREADS) --record
 
-signoff-scripts: eco-port eco-top clock-report-top
-	$(MAKE) $(FINAL_CHECKS) check-port check-top check-scan-port check-scan-top check-xprop check-slvt check-faults flat-timing check-faults-flat \
+signoff-scripts: eco-port eco-top
+	$(MAKE) -k $(FINAL_CHECKS) clock-report-port clock-report-top check-port check-top check-scan-port check-scan-top check-xprop check-slvt check-faults flat-timing check-faults-flat \
 	  check-power-ratio check-faults-power
 
 # Continuous integration

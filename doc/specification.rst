@@ -553,16 +553,20 @@ replaced by its measured power once the top bench workload has run.
      - grid
      - share of the drop
    * - ``icp_port``
-     - M1 and M2 rails, M5 and M6 straps, M5 straps across the macros, supply
-       pins on M6
+     - M1 and M2 rails, M5 straps at 2.7 um and M6 straps at 5.4 um, M5 straps
+       across the macros, supply pins on M6
      - 0.5%
    * - ``taormina_icp``
-     - M7 straps over the partitions, M8 and M9 mesh fed at the bumps
+     - M5, M6 and M7 straps at 2.7 um (M7 over the partitions too), and an M8
+       and M9 mesh of 1.9 um straps at 6.25 um, fed at the bumps
      - 1.5%
 
 The chip's bump map is not known yet. The top assumes one VDD and one VSS bump
 every 50 um in each direction, each modeled as the M9 strap under a 16 um
-pad. The split is checked again once both levels have been analysed.
+pad, with the VSS array half a pitch from the VDD array in both directions.
+The first VDD row is 25 um from the south edge, so the last one is 37 um from
+the north edge, where the fabric FIFO memories and the center's logic draw
+the most current. The top's grid pitch was set by that corner (run 6).
 
 Deadlock freedom
 ----------------
