@@ -121,14 +121,14 @@ of the passing run.
      - Each clock keeps its own name at 10 ns in shift, asynchronous to the
        others, and every chain lies in one domain.
      - sign-off shift-mode timing at FF
-     - passed for the partition in run 4 (shift mode at FF); the top's shift timing is not run yet
+     - passed for the partition in run 5 and for the top in run 8 (shift mode at FF)
    * - 11
      - A trunk at double width (0.064 um) on M6 and M7, which is not in the
        layers' width table.
      - medium
      - Single width with double spacing, or a width from the table.
      - routed top, sign-off DRC
-     - trunk routed with no router marker in run 3; sign-off DRC of the top not run yet
+     - trunk routed with no router marker in runs 3 to 8; the top's sign-off DRC had not finished in run 8 (see its record)
    * - 12
      - A band of 67 um gave 2,441 tracks on M4 and M6 for about 1,900 wires at
        the center edge, about 78% before power straps.
@@ -136,7 +136,7 @@ of the passing run.
      - The band grows to about 100 um (3,645 tracks), the partitions become
        about 140 by 95 um and the strip stays about 7:1.
      - routed top, global route overflow on M4 and M6 in the band
-     - passed in run 3: 67 gcell edges one track over their adjusted capacity, all with free tracks
+     - passed in run 8: 207 gcell edges one track over their adjusted capacity, all with free tracks, with the top's denser M6 grid
    * - 13
      - The half-strip budget left out clock-to-output, setup, OCV and skew.
        About 575 ps remain for about 600 um of wire.
@@ -155,7 +155,7 @@ of the passing run.
        checked once both levels are analysed.
      - IR analysis of the partition at its own load, sign-off IR check of
        both levels
-     - open: the partition drops 0.52% against its 0.5% share in run 4; the top is not analysed yet
+     - partition passed in run 5 (0.43%); top open, 1.59% on VDD against its 1.5% share in run 8, at the fabric FIFO memories
    * - 15
      - Traffic round a torus ring with no rule that changes VC. The ring's
        buffers wait on each other in a circle and deadlock.

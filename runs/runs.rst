@@ -119,3 +119,14 @@ area in um2. A dash means that the stage was not reached.
      - 0
      - 315,781
      - r07_top_grid_and_setup_eco
+   * - 8
+     - taormina_icp
+     - 1b268cb
+     - ECO, whole sign-off (see record)
+     - +116.3 (sign-off)
+     - 0
+     - +6.9 (sign-off)
+     - 207 edges, 1 track each
+     - 0
+     - 315,781
+     - r08_top_fences_and_whole_signoff
