@@ -115,3 +115,48 @@ registers in the mirrored fence arrives at 526 to 529 ps. The trunk balance
 adds delay to early groups only, so it could not take 120 ps out of that
 branch. This was not mended before the sign-off run, and the miss stands in
 ``signoff/pending``.
+
+Sign-off
+--------
+
+``signoff run signoff/taormina_icp.toml --record`` on this top, 14 threads,
+started at commit 1b268cb. Lines from its report::
+
+    PASS  structure    7 of 7 items passed
+    PASS  bench        23 of 23 items passed
+    PASS  crossings    7 of 7 items passed
+    PASS  coverage     4 of 4 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  gatesim      22 of 22 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  power        12 of 12 items passed
+    PASS  clocks       16 of 16 items passed
+
+.. list-table:: Sign-off slack of the top (ps)
+   :header-rows: 1
+
+   * - mode
+     - setup SS
+     - setup FF
+     - hold SS
+     - hold FF
+   * - func
+     - +116.3
+     - +249.2
+     - +16.8
+     - +6.9
+   * - shift
+     - +373.8
+     - +648.2
+     - +16.8
+     - +6.9
+
+The static drop, from the ``ir`` check's logs, is 1.59% on VDD (11.1 mV)
+and 1.10% on VSS, against the top's 1.5% share. With the partition's 0.43%
+the VDD drop reaches 2.02% against the 2% budget of the rail. The worst
+points are again the fabric FIFO memories in the north of the center, 37 um
+beyond the last VDD bump row. The grid estimate for this grid was 1.32%, so
+the estimate read low by about a fifth. The memories' own grid, whose
+0.12 um M5 straps over their M4 pins feed them, is the next change.
