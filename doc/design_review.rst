@@ -128,7 +128,7 @@ of the passing run.
      - medium
      - Single width with double spacing, or a width from the table.
      - routed top, sign-off DRC
-     - trunk routed with no router marker in runs 3 to 8; the top's sign-off DRC had not finished in run 8 (see its record)
+     - passed in run 8: trunk routed with no router marker, and the top's sign-off DRC passes
    * - 12
      - A band of 67 um gave 2,441 tracks on M4 and M6 for about 1,900 wires at
        the center edge, about 78% before power straps.

@@ -133,6 +133,13 @@ started at commit 1b268cb. Lines from its report::
     PASS  slack        42 of 42 items passed
     PASS  power        12 of 12 items passed
     PASS  clocks       16 of 16 items passed
+    FAIL  ir           1 of 2 items passed
+            fail drop/VDD: 1.5859 % (at most 1.5), 11.1 mV at u_egress.u_ram.g_bank[0].u_ram (763.453, 197.328)
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+
+DRC read 665 windows of the die, a fifth of them, and took most of the two
+hours of the run.
 
 .. list-table:: Sign-off slack of the top (ps)
    :header-rows: 1
