@@ -167,3 +167,8 @@ points are again the fabric FIFO memories in the north of the center, 37 um
 beyond the last VDD bump row. The grid estimate for this grid was 1.32%, so
 the estimate read low by about a fifth. The memories' own grid, whose
 0.12 um M5 straps over their M4 pins feed them, is the next change.
+
+The ``routing`` check, the router's checker over the die in tiles, had not
+finished when this record was written, nearly two hours into the run, so the
+run has no verdict and its figures were not written to ``runs/signoff.csv``.
+The flow's own detailed route of this top ended with no marker.
