@@ -17,11 +17,8 @@ Along that rail the voltage was flat over the memory's width and rose
 steeply only beyond its east edge, so the rail had no via to the straps
 above the memory. The memories' grid had a 2 um halo, the same as the
 rows' cut, and the core's M5 straps stopped at the halo, just short of the
-first rail beyond the cut. The router warned about it in the floorplan
-step::
-
-    [WARNING PDN-0257] Rails beside macro u_tx.u_replay_ram.g_bank\[1\].u_ram have no via up over two
-    pitches of the straps: VDD (101.5320, 74.2410) - (125.7120, 74.2590) on M2 (1 in all).
+first rail beyond the cut. The router's grid step warned that the rails beside each replay memory had
+no via up over two pitches of the straps.
 
 The memories' grid now has a 1 um halo above and below, so the core's
 straps reach that rail, and the warning is gone. The strap pitch was not

@@ -29,7 +29,7 @@ without adding or removing buffers, so that other nets keep their routes.
 Its first version failed twice:
 
 * Sizing for slew reached a cell that was not free to move, and
-  legalization left an overlap (``DPL-0033``). Only placed cells are sized
+  legalization left an overlap, which the placement check refused. Only placed cells are sized
   now.
 * After rerouting, 7 pins were over 320 ps again, because the new routes of
   the split nets differ from the estimate. The slew step now repeats on the
