@@ -269,7 +269,8 @@ $(PORT)/clock_%.txt: $(PORT)/final_views/icp_port_%.lib constraints/icp_port.fun
 # Top clock tree on the lclk trunk, with the taps matched to the partitions' registers
 cts-top: $(TOP)/cts.odb
 $(STAMPS)/cts-top.hash: $(TOP)/placed.odb $(PORT)/clock_slow.txt flow/taormina_icp/config.mk \
-  flow/scripts/taormina_icp_trunk.tcl flow/scripts/taormina_icp_trunk_balance.tcl flow/scripts/post_cts.tcl
+  flow/scripts/taormina_icp_trunk.tcl flow/scripts/taormina_icp_trunk_balance.tcl flow/scripts/post_cts.tcl \
+  flow/scripts/taormina_icp_post_cts.tcl
 $(TOP)/cts.odb: $(STAMPS)/cts-top.hash
 	$(call layout,taormina_icp,do-cts)
 	cp $(TOP_RESULTS)/4_cts.odb $@

@@ -288,6 +288,7 @@ foreach clock [all_clocks] {
     lappend tree_nets [$net getName]
   }
 }
+set ::tree_root_nets $tree_nets
 if {[info exists ::env(CTS_ARGS)] && $::env(CTS_ARGS) ne ""} {
   set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $tree_nets]]
 } else {

@@ -53,7 +53,7 @@ export SCAN_BUFFER_VT = L
 # global routes, from the partition's own clock report of the slow corner.
 export PRE_CTS_TCL = $(ICP_SCRIPTS)/taormina_icp_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(ICP_SCRIPTS)/post_cts.tcl
+export POST_CTS_TCL = $(ICP_SCRIPTS)/taormina_icp_post_cts.tcl
 export TRUNK_PARTITION_REPORT = icp_port $(ICP_ROOT)/build/icp_port/clock_slow.txt
 
 # Global route
