@@ -34,8 +34,13 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells icp_port -o
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Memories: M5 straps across their M4 supply pins
+# Each fabric FIFO memory draws about 9 mW within its 8.4 um width, north of the last VDD bump row. On the top
+# of run 8 sign-off read 11.1 mV (1.59%) at one of them. Three 0.12 um straps of a rail across each memory gave
+# its current two-cut vias alone, from the M4 pins to M5 and from M5 to M6: a grid analysis loaded with that
+# run's instance power read 1.67% so, 1.40% with the straps at half the pitch and 1.31% with them 0.312 um wide
+# as well, where the cells along the north edge, not the memories, then drop most.
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram7_2048x39 fakeregfile_64x64} \
   -orient {R0 MY} -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid memories -layer M5 -width 0.312 -spacing 0.072 -pitch 1.35 -offset 0.4
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
