@@ -247,12 +247,27 @@ proc fix_slew {} {
       set y [expr {($y + $driver_y) / 2}]
     }
 
-    # Move a point over a partition or memory to the first load, since no row is free under a block
-    foreach box $::block_boxes {
-      lassign $box x0 y0 x1 y1
-      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+    # Move a point over a partition or memory just past the block's nearest edge, since no row is free under
+    # a block. Where that point is in the core and over no other block, the buffer still splits the wire;
+    # else it goes to the first load. On the top of run 9 the first load stood 60 um from the middle of three
+    # band nets, so the buffers went there, and three rounds left the long wire ahead of them over the limit.
+    set blocked [point_over_block $x $y]
+    if {$blocked ne ""} {
+      lassign $blocked x0 y0 x1 y1
+      set margin [expr {int(1.0 * [$::block getDbUnitsPerMicron])}]
+      set best ""
+      foreach point [list [list [expr {$x0 - $margin}] $y] [list [expr {$x1 + $margin}] $y] \
+          [list $x [expr {$y0 - $margin}]] [list $x [expr {$y1 + $margin}]]] {
+        lassign $point px py
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {[point_in_core $px $py] && [point_over_block $px $py] eq "" && ($best eq "" || $distance < [lindex $best 2])} {
+          set best [list $px $py $distance]
+        }
+      }
+      if {$best ne ""} {
+        lassign $best x y
+      } else {
         lassign [[sta::sta_to_db_pin [lindex $loads 0]] getAvgXY] found x y
-        break
       }
     }
     set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $loads -buffer_name eco_slew \
@@ -274,6 +289,23 @@ proc fix_slew {} {
   set left [slew_violators $slew_limit]
   puts "ECO: [llength $slew_fixed] cells sized or added for slew, [llength $left] pins still over"
   return $slew_fixed
+}
+
+# The outline of the partition or memory that a point lies over, or nothing
+proc point_over_block {x y} {
+  foreach box $::block_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return $box
+    }
+  }
+  return ""
+}
+
+# Whether a point lies in the core
+proc point_in_core {x y} {
+  set core [$::block getCoreArea]
+  expr {$x >= [$core xMin] && $x <= [$core xMax] && $y >= [$core yMin] && $y <= [$core yMax]}
 }
 
 # Outlines of the partitions and memories
