@@ -25,8 +25,11 @@ proc read_wires {spef} {
 
 # Read one mode's constraints over those of the last mode
 # Every command in the mode files sets its value again, so the last file read decides the mode.
+# Case analysis is the one setting that a file without it leaves in place, so it is cleared first: the
+# layout's constraints set none, and scan_en would keep the last mode's value.
 proc read_mode {mode} {
   set ::clock_tree_built 1
+  unset_case_analysis [all_inputs]
   read_sdc $::env(ICP_ROOT)/constraints/$::design.$mode.sdc
   set_propagated_clock [all_clocks]
 }
@@ -209,9 +212,12 @@ proc size_driver {net_name limit} {
 # the driver is a partition's pin, a buffer goes halfway between the driver and its loads, and both halves
 # are sized again. The top runs this step, since its repair on the global routes leaves slew out. The cells
 # sized or added are returned.
+# Slew is judged under the layout's constraints, which leave scan_en free. Both sign-off modes hold scan_en
+# by case analysis, under which its nets carry no transition here, but sign-off still measures them: on the
+# top of run 9 it found three scan enable pins of the crossbar's registers at up to 342 ps.
 proc fix_slew {} {
   set slew_fixed {}
-  read_mode func
+  read_mode flow
   set slew_limit [expr {$::env(ECO_MAX_SLEW) * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
   set violators [slew_violators $slew_limit]
   puts "ECO: [llength $violators] pins over [format %.0f $slew_limit] ps"
@@ -460,7 +466,7 @@ for {set round 1} {$round <= 3} {incr round} {
   if {!([info exists ::env(ECO_SLEW)] && $::env(ECO_SLEW))} {
     break
   }
-  read_mode func
+  read_mode flow
   set slew_left [slew_violators $::env(ECO_MAX_SLEW)]
   puts "ECO: round $round, [llength $slew_left] pins over $::env(ECO_MAX_SLEW) ps at the slow corner"
   if {![llength $slew_left] || $round == 3} {
