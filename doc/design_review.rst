@@ -92,7 +92,7 @@ of the passing run.
        within the skew window. The half-strip wire is a full-cycle path from
        the sequencer's register.
      - skew script and clock report on the routed top, sign-off gating checks
-     - passed in run 3: lclk skew 66.4 ps at SS over every lclk register, the gates 215 to 260 ps ahead of the partition registers
+     - passed in run 3 (lclk skew 66.4 ps at SS over every lclk register) and in run 9 (52.4 ps at SS, 50.6 ps at FF); missed in run 8 (162.6 ps), where the tree below the west route table gate began with three buffers in a row
    * - 8
      - A receive FIFO of 4 or 5 entries with rxclk 400 ppm fast and a slow
        synchronizer phase. The writer cannot stall and about 6 entries are in
@@ -155,7 +155,7 @@ of the passing run.
        checked once both levels are analysed.
      - IR analysis of the partition at its own load, sign-off IR check of
        both levels
-     - partition passed in run 5 (0.43%); top open, 1.59% on VDD against its 1.5% share in run 8, at the fabric FIFO memories
+     - partition passed in run 5 (0.43%); top passed in run 9 (1.28% on VDD, 0.76% on VSS, sign-off ``ir``) after the memories' M5 straps were widened and doubled; run 8 had read 1.59% on VDD at the fabric FIFO memories. Partition and top together 1.71% against the 2% budget
    * - 15
      - Traffic round a torus ring with no rule that changes VC. The ring's
        buffers wait on each other in a circle and deadlock.
