@@ -130,3 +130,14 @@ area in um2. A dash means that the stage was not reached.
      - 0
      - 315,781
      - r08_top_fences_and_whole_signoff
+   * - 9
+     - taormina_icp
+     - 4a2a6e6
+     - ECO, whole sign-off (see record)
+     - +6.6 (sign-off)
+     - 0
+     - +3.3 (sign-off)
+     - 89 edges, 91 tracks
+     - 0
+     - 315,781
+     - r09_top_clock_roots_and_memory_grid

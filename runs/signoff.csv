@@ -14,3 +14,21 @@ icp_port,setup_slack_ns,0.006335
 icp_port,synth_cells,26229
 icp_port,timed_endpoints,29584
 icp_port,wire_length_um,242985
+taormina_icp,bench_link_beats_per_kcycle,997.5
+taormina_icp,bench_sleep_from_ns,1764
+taormina_icp,bench_sleep_to_ns,4472
+taormina_icp,bench_workload_from_ns,810
+taormina_icp,bench_workload_to_ns,4423
+taormina_icp,cell_area_um2,10336.6
+taormina_icp,core_area_um2,315781
+taormina_icp,die_area_um2,319483
+taormina_icp,excepted_endpoints,624
+taormina_icp,exceptions,8
+taormina_icp,hold_slack_ns,0.003253
+taormina_icp,max_delays_ns,0.9
+taormina_icp,period_ns,0.9033
+taormina_icp,power_mw,139.686
+taormina_icp,setup_slack_ns,0.006619
+taormina_icp,synth_cells,29634
+taormina_icp,timed_endpoints,41860
+taormina_icp,wire_length_um,2.52336e+06
