@@ -141,3 +141,25 @@ area in um2. A dash means that the stage was not reached.
      - 0
      - 315,781
      - r09_top_clock_roots_and_memory_grid
+   * - 10
+     - icp_port
+     - 72bc7ae
+     - rebuilt, whole sign-off (``SIGNOFF PASS``)
+     - +6.3 (sign-off)
+     - 0
+     - +0.61 (sign-off)
+     - 4
+     - 0
+     - 14,751
+     - r10_rebuild_and_whole_signoff
+   * - 10
+     - taormina_icp
+     - 72bc7ae
+     - rebuilt, whole sign-off (fails the drop share)
+     - +6.6 (sign-off)
+     - 0
+     - +3.3 (sign-off)
+     - 89 edges, 91 tracks
+     - 0
+     - 315,781
+     - r10_rebuild_and_whole_signoff

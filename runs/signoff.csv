@@ -27,7 +27,7 @@ taormina_icp,exceptions,8
 taormina_icp,hold_slack_ns,0.003253
 taormina_icp,max_delays_ns,0.9
 taormina_icp,period_ns,0.9033
-taormina_icp,power_mw,139.686
+taormina_icp,power_mw,715.762
 taormina_icp,setup_slack_ns,0.006619
 taormina_icp,synth_cells,29634
 taormina_icp,timed_endpoints,41860
