@@ -231,7 +231,8 @@ module icp_port_tb;
   endfunction
 
   // A flit sent by the partner; some loop back to this port's output
-  function automatic flit_t partner_flit();
+  function automatic flit_t partner_flit(int vc = -1);
+    flit_t flit;
     logic [31:0] hops;
     logic [3:0] direction;
     int route;
@@ -249,8 +250,10 @@ module icp_port_tb;
       if (direction == OWN_DIRECTION) direction = 4'd1;
       hops = random_hops(direction, $urandom_range(1, 4), 1'b0);
     end
-    return payload_flit(make_header(2'($urandom_range(0, 3)), 1'($urandom), 12'($urandom), 12'($urandom), hops,
+    flit = payload_flit(make_header(2'($urandom_range(0, 3)), 1'($urandom), 12'($urandom), 12'($urandom), hops,
                                     {$urandom, 16'($urandom)}));
+    if (vc >= 0) flit[0][5:4] = 2'(vc);
+    return flit;
   endfunction
 
   // A flit from another input of the crossbar toward this port
@@ -1013,6 +1016,54 @@ module icp_port_tb;
     ctl_restart = 1'b0;
   endtask
 
+  // Once the 15th flit has reached the port, and before its ack is back, the partner resends it, as after a replay
+  // request that crossed the ack, and sends the 16th straight behind the copy. The copy is out of sequence and must
+  // not take the last free slot, so the 16th is accepted on its first arrival and acknowledged within the ack loop.
+  task automatic check_resend_ahead_of_last_slot();
+    logic [7:0] last_seq;
+    real first_arrival;
+    real loop;
+    int sent_before;
+    int waited;
+    last_seq = u_partner.endpoint.next_seq;
+
+    // Wait for the 15th flit at phy_rx_data
+    waited = 0;
+    while (u_partner.sent_times[8'(last_seq - 8'd1)].size() == 0) begin
+      @(negedge lclk);
+      waited++;
+      if (waited > 200) fail(test, "the 15th flit never reached the port");
+    end
+    check(u_partner.endpoint.held_count() == 1, "the 15th flit was acknowledged before it could be resent");
+
+    // Resend it, then send the 16th
+    sent_before = u_partner.endpoint.data_sent;
+    u_partner.endpoint.replay_wanted = 1'b1;
+    u_partner.queue_flit(partner_flit(3));
+    waited = 0;
+    while (u_partner.sent_times[last_seq].size() == 0) begin
+      @(negedge lclk);
+      waited++;
+      if (waited > 200) fail(test, "the 16th flit never reached the port");
+    end
+    first_arrival = u_partner.sent_times[last_seq][0];
+    check(u_partner.endpoint.data_sent - sent_before >= 2, "the partner did not resend the 15th flit");
+
+    // Time the header that acknowledges the 16th from its first arrival
+    waited = 0;
+    while (u_partner.endpoint.acked != last_seq) begin
+      @(negedge lclk);
+      waited++;
+      if (waited > 1000) fail(test, $sformatf("seq %0d was never acknowledged", last_seq));
+    end
+    loop = (u_partner.header_time - first_arrival) / period_ns;
+    note($sformatf("a resent flit came just ahead of the 16th, which was acknowledged %.2f cycles after its first arrival",
+                   loop));
+    check(loop <= u_partner.loop_limit + 0.002,
+          $sformatf("the 16th flit, in sequence and with a credit, was not accepted on arrival: acknowledged %.2f cycles later",
+                    loop));
+  endtask
+
   task automatic run_registers_and_stop();
     logic [31:0] data;
     logic [31:0] seen_set;
@@ -1132,12 +1183,17 @@ module icp_port_tb;
     end
     note("restarted with a flit from the crossbar at every stage of its way in");
 
-    // Restart with flits waiting in the VC buffers
+    // Fill every VC slot, the last one just behind a resent flit
     csr_write(REG_CONFIG, 32'd4);
     u_partner.set_dut_am_interval(4);
     u_xbar.grants_on = 1'b0;
-    start_traffic(12, 0);
-    while (partner_made < partner_limit || u_partner.pending_count() != 0 || u_partner.held_count() != 0) wait_cycles(1);
+    for (int index = 0; index < SLOTS_PER_LINK - 2; index++) u_partner.queue_flit(partner_flit(index % VC_COUNT));
+    while (u_partner.pending_count() != 0 || u_partner.held_count() != 0) wait_cycles(1);
+    u_partner.queue_flit(partner_flit(2));
+    while (u_partner.pending_count() != 0) wait_cycles(1);
+    check_resend_ahead_of_last_slot();
+
+    // Restart with every VC slot full
     wait_cycles(50);
     check(ctl_idle === 1'b0, "ctl_idle is 1 with flits in the VC buffers");
     csr_read(REG_STATUS, data);
@@ -1149,15 +1205,16 @@ module icp_port_tb;
     wait_link_down(20);
     wait_link_up(5000);
     u_xbar.grants_on = 1'b1;
-    expected_lost += 12;
+    expected_lost += SLOTS_PER_LINK;
     wait_cycles(20);
     check(event_pulses > events, "ctl_event did not pulse when LOST changed");
-    note("restart with 12 flits held");
+    note($sformatf("restart with %0d flits held", SLOTS_PER_LINK));
 
     start_traffic(200, 200);
     wait_cycles(500);
     finish_run(4000);
-    check(u_xbar.lost_rx == 12, $sformatf("%0d flits discarded, 12 were held", u_xbar.lost_rx));
+    check(u_xbar.lost_rx == SLOTS_PER_LINK, $sformatf("%0d flits discarded, %0d were held", u_xbar.lost_rx,
+                                                      SLOTS_PER_LINK));
   endtask
 
   initial begin
