@@ -232,6 +232,8 @@ module taormina_icp_tb;
   real             partner_ack_loop [8] = '{default: 0.0};
   int unsigned     port_data_beats [8] = '{default: 0};
   int unsigned     port_measured [8] = '{default: 0};
+  bit              record_arrivals = 0;
+  int              arrivals [8][$];
 
   always @(posedge lclk) begin
     lcycle++;
@@ -446,12 +448,23 @@ module taormina_icp_tb;
     end
   endtask
 
-  // Transit and ejected flits from the partners
-  function automatic flit_t next_partner_flit(input int port, input int kind);
+  // One flit from a partner, expected where its hop list leads
+  function automatic flit_t partner_flit(input int port, input int flow, input logic [1:0] vc,
+                                         input logic [31:0] hops);
     flit_t flit;
     flit_t leaving;
-    int flow;
     int out;
+    flit = make_flit(flow, flow_number[flow], vc, ~vc[0], hops, 12'(flow * 37), 12'(port));
+    flow_number[flow]++;
+    out = route_hop(flit, 1'b0, port_map, dateline, leaving);
+    board.add(leaving, out);
+    generated[port][vc]++;
+    return flit;
+  endfunction
+
+  // Transit and ejected flits from the partners
+  function automatic flit_t next_partner_flit(input int port, input int kind);
+    int flow;
     logic [1:0] vc;
     logic [31:0] hops;
 
@@ -472,12 +485,7 @@ module taormina_icp_tb;
         hops = {24'h0, 4'(transit_direction[port]), 4'd1};
       end
     endcase
-    flit = make_flit(flow, flow_number[flow], vc, ~vc[0], hops, 12'(flow * 37), 12'(port));
-    flow_number[flow]++;
-    out = route_hop(flit, 1'b0, port_map, dateline, leaving);
-    board.add(leaving, out);
-    generated[port][vc]++;
-    return flit;
+    return partner_flit(port, flow, vc, hops);
   endfunction
 
   // Injected flits from the fabric, one flow for each route table entry
@@ -629,6 +637,9 @@ module taormina_icp_tb;
         int out;
         bit known;
         known = board.check(flit, i);
+        if (record_arrivals && known) begin
+          arrivals[i].push_back(flit_flow(flit));
+        end
         if (forward_on && known) begin
           out = route_hop(flit, 1'b0, port_map, dateline, leaving);
           board.add(leaving, out);
@@ -1142,6 +1153,38 @@ module taormina_icp_tb;
         fail($sformatf("ID read after frst_n: 0x%08h, error %0d", data, error));
       end
       reg_check(REG_IRQ_ENABLE, 32'h2, 32'h7, "IRQ_ENABLE, an lclk register, after frst_n");
+
+      // Inject to port 1 alone and reset at a later phase of the flit stream each time, so that
+      // some reset reaches lclk just as input 8 wins the output. Whether that flit is sent or
+      // dropped, the credit that its grant took must come back.
+      note("frst_n at 24 phases of the injection stream to port 1");
+      all_traffic_off();
+      route_write('h0C1, {24'h0, 4'd1, 4'd1});
+      inject_dests = '{'h0C1};
+      inject_on = 1'b1;
+      u_source.idle_percent = 0;
+      for (int step = 0; step < 24; step++) begin
+        wait_lclk(60);
+        do begin
+          @(posedge fclk);
+        end while (u_source.beat != 7);
+        do begin
+          @(posedge fclk);
+        end while (u_source.beat != 0);
+        #(0.217 + 0.35 * step);
+        board.allow_loss(FLOW_EJECT, FLOW_EJECT + 7);
+        board.allow_loss(FLOW_INJECT, 65535);
+        fabric_loss_until = u_source.cycle + 1;
+        frst_n = 1'b0;
+        repeat (6) @(posedge fclk);
+        #0.13;
+        frst_n = 1'b1;
+      end
+      u_source.idle_percent = 10;
+      inject_dests = '{'h005, 'h006, 'h9A0};
+      permutation_on();
+      eject_on[1] = 1'b1;
+      eject_on[6] = 1'b1;
     end else begin
       // Assert it in the middle of a data flit on the pins
       for (int edge_count = 0; edge_count < 200; edge_count++) begin
@@ -1178,6 +1221,45 @@ module taormina_icp_tb;
         note($sformatf("port 5: %0d CRC errors after the release onto a marker", errors - data));
         if (errors != data) begin
           fail("port 5 took a bad flit after its receiver was released onto a marker");
+        end
+      end
+
+      // Twice more, asserted while a marker's lane matches are in the capture stages; the reset
+      // clears them, so the receiver hunts after the release and takes no bad flit. Between the
+      // two, a run of bad beats makes the receiver hunt again and relock on the replay's marker,
+      // so that the second reset meets a receiver with another history.
+      for (int round = 0; round < 2; round++) begin
+        logic [31:0] errors;
+        if (round == 1) begin
+          longint unsigned start;
+          note("partner 5 sends a run of bad beats; port 5 hunts again");
+          corrupt_tx_run[5] = 40;
+          wait_lclk(100);
+          start = lcycle;
+          do begin
+            port_counter(5, PORT_STATUS, data);
+          end while ((data & 32'h31) != 32'h01 && lcycle - start < 2000);
+          if ((data & 32'h31) != 32'h01) begin
+            fail($sformatf("port 5 STATUS 0x%08h, not locked again after the bad beats", data));
+          end
+        end
+        port_counter(5, PORT_CRC_ERRORS, data);
+        gen_link[5].u_partner.insert_marker();
+        @(posedge gen_link[5].u_partner.marker_on_pins);
+        repeat (2) @(posedge rxclk[5]);
+        #0.217;
+        rx_rst_n[5] = 1'b0;
+        note("phy5_rx_rst_n asserted behind a marker");
+        repeat (10) @(posedge rxclk[5]);
+        #0.13;
+        rx_rst_n[5] = 1'b1;
+        wait_lclk(30);
+        gen_link[5].u_partner.insert_marker();
+        wait_lclk(400);
+        port_counter(5, PORT_CRC_ERRORS, errors);
+        note($sformatf("port 5: %0d CRC errors after the reset behind a marker", errors - data));
+        if (errors != data) begin
+          fail("port 5 took a bad flit after a reset asserted behind a marker");
         end
       end
     end
@@ -1493,67 +1575,75 @@ module taormina_icp_tb;
     wait_delivered(1000);
   endtask
 
-  // 20,000 beats back to back to output 0, a marker after every flit and
-  // replay requests at changing beat positions
+  // 20,000 beats back to back to output 0 and to output 5, a marker after
+  // every flit and replay requests at changing beat positions
   task automatic run_busy_output();
-    logic [31:0] previous;
+    logic [31:0] previous [2];
     logic [31:0] latest;
+    int busy [2] = '{0, 5};
     int next_corrupt;
     int corruptions;
     longint unsigned start;
 
     // The partner's own markers shift its headers by a beat, so that its
     // replay requests reach every beat position of the block's 9-beat frames
-    reg_write(port_reg(0, PORT_CONFIG), 32'h1);
-    am_interval_request[0] = 1;
-    dut_am_interval[0] = 1;
-    partner_am_request[0] = 3;
-    reg_check(port_reg(0, PORT_CONFIG), 32'h1, 32'hFF, "CONFIG of port 0");
-    port_counter(0, PORT_REPLAYS, previous);
+    foreach (busy[b]) begin
+      reg_write(port_reg(busy[b], PORT_CONFIG), 32'h1);
+      am_interval_request[busy[b]] = 1;
+      dut_am_interval[busy[b]] = 1;
+      partner_am_request[busy[b]] = 3;
+      reg_check(port_reg(busy[b], PORT_CONFIG), 32'h1, 32'hFF, $sformatf("CONFIG of port %0d", busy[b]));
+      port_counter(busy[b], PORT_REPLAYS, previous[b]);
+    end
     for (int b = 0; b < 10; b++) begin
       request_position[b] = 0;
     end
-    for (int i = 1; i < 8; i++) begin
-      transit_direction[i] = 0;
+    for (int i = 0; i < 8; i++) begin
+      transit_direction[i] = (i >= 5) ? 5 : 0;
       transit_vc[i] = 2'(i);
       transit_on[i] = 1'b1;
     end
     transit_direction[0] = 4;
     transit_vc[0] = 2'd1;
-    transit_on[0] = 1'b1;
     route_write('h0C0, {24'h0, 4'd0, 4'd1});
     inject_dests = '{'h0C0};
     inject_on = 1'b1;
-    note("seven ports and the fabric send to port 0");
+    note("ports 1 to 4 and the fabric send to port 0, ports 5 to 7 to port 5");
 
     start = lcycle;
     corruptions = 0;
     next_corrupt = 150;
-    while (board.port_count[0] < 2500) begin
+    while (board.port_count[0] < 2500 || board.port_count[5] < 2500) begin
       wait_lclk(1);
       next_corrupt--;
       if (next_corrupt == 0) begin
         corrupt_rx_beat[0] = corruptions % 8;
+        corrupt_rx_beat[5] = (corruptions + 3) % 8;
         corruptions++;
         next_corrupt = 300 + 37 * (corruptions % 7);
       end
       if ((lcycle - start) % 5000 == 0) begin
-        note($sformatf("%0d flits out of port 0, %0d corrupted", board.port_count[0],
-                       corruptions));
+        note($sformatf("%0d flits out of port 0 and %0d out of port 5, %0d corrupted on each",
+                       board.port_count[0], board.port_count[5], corruptions));
       end
       if (lcycle - start > 60000) begin
-        fail($sformatf("only %0d flits out of port 0", board.port_count[0]));
+        fail($sformatf("only %0d flits out of port 0 and %0d out of port 5", board.port_count[0],
+                       board.port_count[5]));
         break;
       end
     end
-    note($sformatf("%0d flits out of port 0 in %0d cycles", board.port_count[0], lcycle - start));
+    note($sformatf("%0d flits out of port 0 and %0d out of port 5 in %0d cycles", board.port_count[0],
+                   board.port_count[5], lcycle - start));
     all_traffic_off();
     stop_injection(400);
     wait_delivered(4000);
-    port_counter(0, PORT_REPLAYS, latest);
-    note($sformatf("port 0: %0d replays for %0d corrupted flits", latest - previous, corruptions));
-    if (2 * (latest - previous) < corruptions) begin
-      fail("port 0 replayed for fewer than half of the corrupted flits");
+    foreach (busy[b]) begin
+      port_counter(busy[b], PORT_REPLAYS, latest);
+      note($sformatf("port %0d: %0d replays for %0d corrupted flits", busy[b], latest - previous[b],
+                     corruptions));
+      if (2 * (latest - previous[b]) < corruptions) begin
+        fail($sformatf("port %0d replayed for fewer than half of the corrupted flits", busy[b]));
+      end
     end
     begin
       string line;
@@ -1568,9 +1658,12 @@ module taormina_icp_tb;
         end
       end
     end
-    port_counter(0, PORT_TX_FLITS, latest);
-    if (latest != board.port_count[0]) begin
-      fail($sformatf("port 0 TX_FLITS %0d, %0d delivered", latest, board.port_count[0]));
+    foreach (busy[b]) begin
+      port_counter(busy[b], PORT_TX_FLITS, latest);
+      if (latest != board.port_count[busy[b]]) begin
+        fail($sformatf("port %0d TX_FLITS %0d, %0d delivered", busy[b], latest,
+                       board.port_count[busy[b]]));
+      end
     end
     check_credits_full(600);
   endtask
@@ -1652,6 +1745,93 @@ module taormina_icp_tb;
     // Output 1 takes flits again; the flit from port 7 goes on
     reg_write(REG_CREDIT + 16'h0004, CREDIT_FULL);
     wait_delivered(2000);
+    check_credits_full(600);
+    run_shared_slots();
+  endtask
+
+  // Every port holds flits of VCs 0 and 2 behind a closed output, in slots that a VC 1
+  // flit to the fabric has just freed, and another VC 1 flit passes them on its way out.
+  // Once the output opens, the two VCs of its one input take turns.
+  task automatic run_shared_slots();
+    localparam int HELD = 4;
+    int input_of [8];
+
+    note("every output closed; each port holds flits of VCs 0 and 2 behind it");
+    for (int o = 0; o < 8; o++) begin
+      reg_write(REG_CREDIT + 16'(o * 4), 32'h0000_1111);
+    end
+    for (int p = 0; p < 8; p++) begin
+      to_partner[p].push_back(partner_flit(p, FLOW_EJECT + p, 2'd1, 32'h0));
+    end
+    wait_delivered(400);
+    for (int p = 0; p < 8; p++) begin
+      logic [31:0] hops;
+      hops = {24'h0, 4'((p + 3) % 8), 4'd1};
+      input_of[(p + 3) % 8] = p;
+      for (int n = 0; n < HELD; n++) begin
+        to_partner[p].push_back(partner_flit(p, p, 2'd0, hops));
+        to_partner[p].push_back(partner_flit(p, FLOW_EXTRA + p, 2'd2, hops));
+      end
+    end
+    wait_lclk(150);
+    for (int p = 0; p < 8; p++) begin
+      to_partner[p].push_back(partner_flit(p, FLOW_EJECT + p, 2'd1, 32'h0));
+    end
+    wait_lclk(150);
+    if (board.outstanding() != 8 * 2 * HELD) begin
+      fail($sformatf("%0d flits outstanding behind closed outputs, expected %0d",
+                     board.outstanding(), 8 * 2 * HELD));
+    end
+
+    note("open every output");
+    for (int o = 0; o < 8; o++) begin
+      arrivals[o].delete();
+    end
+    record_arrivals = 1'b1;
+    for (int o = 0; o < 8; o++) begin
+      reg_write(REG_CREDIT + 16'(o * 4), CREDIT_FULL);
+    end
+    wait_delivered(2000);
+    record_arrivals = 1'b0;
+
+    // Check the turns while both VCs still have a flit waiting. A cycle in which the
+    // output holds off for a marker can cost the waiting VC one turn, so three grants
+    // in a row to one VC fail.
+    for (int o = 0; o < 8; o++) begin
+      int p;
+      int left [2];
+      int last;
+      int run;
+      int longest;
+      int longest_vc;
+      string order;
+      p = input_of[o];
+      left = '{HELD, HELD};
+      last = -1;
+      run = 0;
+      longest = 0;
+      longest_vc = 0;
+      order = "";
+      foreach (arrivals[o][k]) begin
+        int which;
+        which = (arrivals[o][k] == p) ? 0 : 1;
+        order = {order, which == 0 ? "0" : "2"};
+        if (left[0] > 0 && left[1] > 0) begin
+          run = (which == last) ? run + 1 : 1;
+          if (run > longest) begin
+            longest = run;
+            longest_vc = 2 * which;
+          end
+        end
+        left[which]--;
+        last = which;
+      end
+      note($sformatf("output %0d from port %0d: VCs %s", o, p, order));
+      if (longest > 2) begin
+        fail($sformatf("output %0d: VC %0d of port %0d won %0d grants in a row while the other VC waited",
+                       o, longest_vc, p, longest));
+      end
+    end
     check_credits_full(600);
   endtask
 
