@@ -68,7 +68,8 @@
       "+test=busy",
       "+test=reset_rx",
       "+test=reset_link",
-      "+test=registers_and_stop"
+      "+test=registers_and_stop",
+      "+test=resend_last_slot"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1016,25 +1016,40 @@ module icp_port_tb;
     ctl_restart = 1'b0;
   endtask
 
-  // Once the 15th flit has reached the port, and before its ack is back, the partner resends it, as after a replay
-  // request that crossed the ack, and sends the 16th straight behind the copy. The copy is out of sequence and must
-  // not take the last free slot, so the 16th is accepted on its first arrival and acknowledged within the ack loop.
-  task automatic check_resend_ahead_of_last_slot();
+  // Take 15 of the 16 VC slots, every VC's reserved slot among them, with the crossbar granting nothing
+  task automatic fill_vc_slots_but_last();
+    u_xbar.grants_on = 1'b0;
+    for (int index = 0; index < SLOTS_PER_LINK - 2; index++) u_partner.queue_flit(partner_flit(index % VC_COUNT));
+    while (u_partner.pending_count() != 0 || u_partner.held_count() != 0) wait_cycles(1);
+    u_partner.queue_flit(partner_flit(2));
+    while (u_partner.pending_count() != 0) wait_cycles(1);
+  endtask
+
+  // Before the 15th flit's ack is back, the partner resends it, as after a replay request that crossed the ack, and
+  // sends the 16th straight behind the copy. Straight behind the 15th, the copy reaches the port in the cycle the 15th
+  // is judged; otherwise it goes out one flit slot later. The copy is out of sequence and must not take the last free
+  // slot, so the 16th is accepted on its first arrival and acknowledged within the ack loop.
+  task automatic check_resend_ahead_of_last_slot(bit straight_behind);
     logic [7:0] last_seq;
     real first_arrival;
     real loop;
     int sent_before;
     int waited;
+    string copy_place;
     last_seq = u_partner.endpoint.next_seq;
+    if (straight_behind) copy_place = "straight behind the 15th";
+    else copy_place = "one flit slot after the 15th";
 
     // Wait for the 15th flit at phy_rx_data
-    waited = 0;
-    while (u_partner.sent_times[8'(last_seq - 8'd1)].size() == 0) begin
-      @(negedge lclk);
-      waited++;
-      if (waited > 200) fail(test, "the 15th flit never reached the port");
+    if (!straight_behind) begin
+      waited = 0;
+      while (u_partner.sent_times[8'(last_seq - 8'd1)].size() == 0) begin
+        @(negedge lclk);
+        waited++;
+        if (waited > 200) fail(test, "the 15th flit never reached the port");
+      end
+      check(u_partner.endpoint.held_count() == 1, "the 15th flit was acknowledged before it could be resent");
     end
-    check(u_partner.endpoint.held_count() == 1, "the 15th flit was acknowledged before it could be resent");
 
     // Resend it, then send the 16th
     sent_before = u_partner.endpoint.data_sent;
@@ -1057,8 +1072,8 @@ module icp_port_tb;
       if (waited > 1000) fail(test, $sformatf("seq %0d was never acknowledged", last_seq));
     end
     loop = (u_partner.header_time - first_arrival) / period_ns;
-    note($sformatf("a resent flit came just ahead of the 16th, which was acknowledged %.2f cycles after its first arrival",
-                   loop));
+    note($sformatf("a resent flit came %s, ahead of the 16th, which was acknowledged %.2f cycles after its first arrival",
+                   copy_place, loop));
     check(loop <= u_partner.loop_limit + 0.002,
           $sformatf("the 16th flit, in sequence and with a credit, was not accepted on arrival: acknowledged %.2f cycles later",
                     loop));
@@ -1186,12 +1201,8 @@ module icp_port_tb;
     // Fill every VC slot, the last one just behind a resent flit
     csr_write(REG_CONFIG, 32'd4);
     u_partner.set_dut_am_interval(4);
-    u_xbar.grants_on = 1'b0;
-    for (int index = 0; index < SLOTS_PER_LINK - 2; index++) u_partner.queue_flit(partner_flit(index % VC_COUNT));
-    while (u_partner.pending_count() != 0 || u_partner.held_count() != 0) wait_cycles(1);
-    u_partner.queue_flit(partner_flit(2));
-    while (u_partner.pending_count() != 0) wait_cycles(1);
-    check_resend_ahead_of_last_slot();
+    fill_vc_slots_but_last();
+    check_resend_ahead_of_last_slot(1'b0);
 
     // Restart with every VC slot full
     wait_cycles(50);
@@ -1215,6 +1226,23 @@ module icp_port_tb;
     finish_run(4000);
     check(u_xbar.lost_rx == SLOTS_PER_LINK, $sformatf("%0d flits discarded, %0d were held", u_xbar.lost_rx,
                                                       SLOTS_PER_LINK));
+  endtask
+
+  task automatic run_resend_last_slot();
+    note("resend_last_slot: a resent flit straight behind the 15th, ahead of the 16th, which holds the last VC slot");
+    u_partner.set_am_interval(8);
+    reset_port();
+    csr_write(REG_CONFIG, 32'd4);
+    u_partner.set_dut_am_interval(4);
+    wait_link_up(3000);
+    fill_vc_slots_but_last();
+    check_resend_ahead_of_last_slot(1'b1);
+    note($sformatf("VC buffers hold %0d %0d %0d %0d flits", u_xbar.rx_expected[0].size(), u_xbar.rx_expected[1].size(),
+                   u_xbar.rx_expected[2].size(), u_xbar.rx_expected[3].size()));
+
+    // Let the crossbar take the flits
+    u_xbar.grants_on = 1'b1;
+    finish_run(4000);
   endtask
 
   initial begin
@@ -1250,6 +1278,7 @@ module icp_port_tb;
       "reset_rx": run_reset_rx();
       "reset_link": run_reset_link();
       "registers_and_stop": run_registers_and_stop();
+      "resend_last_slot": run_resend_last_slot();
       default: fail(test, "unknown test");
     endcase
 
