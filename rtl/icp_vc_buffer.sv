@@ -38,14 +38,18 @@ module icp_vc_buffer (
   logic [15:0]  allocate_slot;
   logic [3:0]   free_slot;
   logic         storable;
+  logic         pending_ahead;
+  logic [7:0]   next_seq;
   logic         allocate;
   logic [7:0]   header_seq;
   logic [7:0]   header_hop;
   logic         write_active;
   logic [3:0]   write_slot;
   logic [1:0]   write_vc;
+  logic [7:0]   write_seq;
   logic [3:0]   pending_slot;
   logic [1:0]   pending_vc;
+  logic         pending_in_sequence;
   logic [3:0]   slot_port [VC_SLOTS];
   logic         slot_turn [VC_SLOTS];
   logic         ram_write;
@@ -67,13 +71,16 @@ module icp_vc_buffer (
   logic [15:0]  head_slot;
   logic [4:0]   queued_count;
 
-  // Store data flits that can be in sequence; idle and init flits take no slot. The next
-  // flit can arrive before the last one is judged, so E + 1 is in sequence too.
+  // Store data flits that can be in sequence; idle and init flits take no slot. While a
+  // stored flit with seq = E awaits its verdict, only E + 1 is in sequence; expected moves
+  // on in the cycle of the verdict.
   assign header_seq = beat_data[HDR_SEQ_LSB +: 8];
   assign header_hop = beat_data[HDR_HOPS_LSB +: 8];
+  assign pending_ahead = flit_stored && pending_in_sequence && !flit_commit && !flit_drop;
+  assign next_seq = pending_ahead ? expected + 8'd1 : expected;
   assign storable = link_up && !link_start && hold == 3'd0
                  && beat_data[HDR_TYPE_LSB +: 3] == TYPE_DATA
-                 && (header_seq == expected || header_seq == expected + 8'd1);
+                 && header_seq == next_seq;
 
   // Take the lowest free slot
   always_comb begin
@@ -110,15 +117,20 @@ module icp_vc_buffer (
   end
 
   always_ff @(posedge lclk) begin
+    if (flit_start) begin
+      write_seq <= header_seq;
+    end
     if (allocate) begin
       write_slot <= free_slot;
       write_vc <= beat_data[HDR_VC_LSB +: 2];
       slot_port[free_slot] <= header_hop[3:0] == 4'd0 ? 4'(FABRIC_PORT) : header_hop[7:4];
       slot_turn[free_slot] <= beat_data[HDR_TURN];
     end
+    // Keep the stored flit for its verdict; expected holds from its last beat until then
     if (flit_end) begin
       pending_slot <= write_slot;
       pending_vc <= write_vc;
+      pending_in_sequence <= write_seq == expected;
     end
   end
 
