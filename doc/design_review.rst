@@ -260,4 +260,47 @@ fixed.
        scratch build.
      - none; the design is built at 6
      - open, no make target runs the other depths
+   * - With one VC slot free, a resent copy of a flit that arrived in the
+       cycle its original was judged still matched the expected sequence
+       number and took the last slot. The next flit, which held the last
+       credit, was dropped and acknowledged 67.21 cycles after its first
+       arrival, against the 23-cycle ack loop (partition bench
+       ``test=resend_last_slot``).
+     - While a written flit with the expected number waits for its CRC
+       result, only the next number is stored.
+     - fixed at d4e18ed; acknowledged after 9.21 cycles on the partition
+       bench
+   * - The interface asks for a marker before every init flit, but a header
+       that had not left the transmitter when link start began is sent as an
+       init flit right after ``ctl_link_init``, with no marker before it.
+     - none
+     - open, the two rules of the interface disagree; no bench run checks a
+       marker ahead of init flits
+   * - How soon ``ctl_idle`` may rise after the last beat on ``xb_rx`` is not
+       specified, so a mutant that raises it one cycle early (partition
+       control draw, ``rx_idle`` without ``read_data_valid``) survives.
+     - none
+     - open, a gap in the interface
+   * - The partition may start a replay one cycle before a granted flit
+       reaches its transmit buffer, so that flit leaves after the replay.
+       The link partner accepts both orders, and the interface does not say
+       which is meant. Two mutants of the top's draw that change only that
+       order survive.
+     - none
+     - open, a gap in the interface
+   * - The top bench's check that the VCs of one input take turns allows one
+       lost turn, because a cycle held off for a marker can cost a waiting
+       VC its turn in the allocator.
+     - none
+     - open, a weaker check than a strict alternation
+   * - Surviving mutants that change no port output: a high bit of the
+       receive capture's lane error count (at most 48), the transmit
+       buffer's ``reading`` input, which feeds a lag rule whose result does
+       not depend on it, and the link start marker flag, which is set only
+       while a marker is due anyway (each compared cycle by cycle with the
+       unchanged design over every partition run), and output 4's VC
+       register of the crossbar between output starts, which is read only
+       at a start (by reasoning).
+     - none; the bars of the mutant check allow for them
+     - open, no test can tell them apart at the ports
 

@@ -309,8 +309,9 @@ interface, and the models had to decide them.
        first read of the single-port buffer. A restarted replay gets a marker
        too.
    * - VC slot table
-     - A data flit is written from its header when its seq equals E, or E+1
-       while the flit ahead of it is being written. It goes into any free
+     - A data flit is written from its header when its seq equals E, or,
+       while a written flit with seq equal to E still waits for its CRC
+       result, when its seq equals E+1 and no longer E. It goes into any free
        slot, because the reserved slots and the pool exist only in the
        allocator's counts. Tying each VC to its own slot fails as soon as a
        VC's first flit leaves while its second still holds the pool slot.
