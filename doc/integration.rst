@@ -148,8 +148,9 @@ Supply and power grid
 
 The block has one supply, VDD and VSS, with no power domains. Its clocks are
 gated by region, and no region is switched off. The partition grids use M1,
-M2, M5 and M6, and the top adds M7 straps and an M8 and M9 mesh that is fed
-from the bumps.
+M2, M5, M6 and M7, with their supply pins on M7, and the top adds M5 to M7
+straps outside the partitions and an M8 and M9 mesh that is fed from the
+bumps and joined to the partitions' pins.
 
 The chip's bump map was not available when the grid was designed. The block
 assumes one VDD and one VSS bump every 50 um in each direction, each modeled
