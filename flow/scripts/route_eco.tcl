@@ -378,6 +378,7 @@ proc try_cells {instance pin_name} {
 
 set added {}
 set swapped {}
+set delay_masters {}
 set touched {}
 set unfixed {}
 foreach mode $modes {
@@ -407,6 +408,7 @@ foreach mode $modes {
       if {$cell ne ""} {
         set fixed "[get_full_name $instance] $master to $cell"
         lappend swapped [[sta::sta_to_db_inst $instance] getName]
+        dict set delay_masters [get_full_name $instance] $master
         foreach net_pin [get_pins -of_objects $instance] {
           lappend touched [[sta::sta_to_db_net [get_nets -of_objects $net_pin]] getName]
         }
@@ -435,6 +437,7 @@ foreach mode $modes {
         if {$cell ne ""} {
           set fixed "$name $cell before $chosen"
           lappend added $name
+          dict set delay_masters [get_full_name $buffer] ""
           lappend touched $old_net [[sta::sta_to_db_net [get_nets -of_objects [get_pins $chosen]]] getName]
         } else {
           remove_buffers [list $name]
@@ -481,6 +484,69 @@ for {set round 1} {$round <= 3} {incr round} {
   close_layout $unchanged $changed $nets
   read_wires $out/after.spef
 }
+# Step delay cells back where their new routes cost setup
+# A delay cell is chosen on the wires from before its swap, and the route to its new place can take a few ps
+# more. On each path that then misses setup, its delay cell becomes the first that keeps setup and hold at no
+# margin: the faster ones first, then the cell that it replaced, then the slower ones, whose sharper edge can
+# cost less setup time at the register.
+for {set round 1} {$round <= 2} {incr round} {
+  set steps {}
+  foreach mode $modes {
+    read_mode $mode
+    foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[$pin is_top_level_port] || [sta::pin_direction $pin] ne "input"} {
+          continue
+        }
+        set name [get_full_name [$pin instance]]
+        if {[dict exists $delay_masters $name]} {
+          dict set steps $name [get_full_name $pin]
+          break
+        }
+      }
+    }
+  }
+  if {![dict size $steps]} {
+    break
+  }
+  set unchanged [open_layout]
+  set changed {}
+  set nets {}
+  dict for {name pin_name} $steps {
+    set instance [[get_pins $pin_name] instance]
+    set current [get_property $instance ref_name]
+    set position [lsearch $delay_cells $current]
+    set candidates [lreverse [lrange $delay_cells 0 [expr {$position - 1}]]]
+    if {[dict get $delay_masters $name] ne ""} {
+      lappend candidates [dict get $delay_masters $name]
+    }
+    lappend candidates {*}[lrange $delay_cells [expr {$position + 1}] end]
+    set chosen ""
+    foreach cell $candidates {
+      replace_cell $instance $cell
+      if {[slack_through [get_pins $pin_name] max] >= 0.0 && [slack_through [get_pins $pin_name] min] >= 0.0} {
+        set chosen $cell
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      replace_cell $instance $current
+      puts "ECO: $name left as $current, no cell keeps both setup and hold"
+      continue
+    }
+    puts "ECO: $name $current back to $chosen for setup"
+    set db_name [[sta::sta_to_db_inst $instance] getName]
+    lappend changed $db_name
+    lappend nets {*}[nets_of $db_name]
+  }
+  close_layout $unchanged $changed $nets
+  read_wires $out/after.spef
+  if {![llength $changed]} {
+    break
+  }
+}
+
 set failing [report_slack $report after]
 if {[llength $slew_left]} {
   puts $report "after: [llength $slew_left] pins over $::env(ECO_MAX_SLEW) ps at the slow corner $slew_left"
