@@ -155,7 +155,7 @@ of the passing run.
        checked once both levels are analysed.
      - IR analysis of the partition at its own load, sign-off IR check of
        both levels
-     - partition passed in runs 5 and 10 (0.43%). Top missed in run 10: 2.29% on VDD and 2.45% on VSS at the partitions' pins once sign-off counted each partition at the 72 mW of its own run; the top's own cells read 1.28%, as in run 9, whose sign-off had counted no partition power. Run 8 had read 1.59% on VDD at the fabric FIFO memories, before their M5 straps were widened and doubled. Open, with the fix planned in run 10's record
+     - partition passed in runs 5 and 10 (0.43%). Top missed in run 10: 2.29% on VDD and 2.45% on VSS at the partitions' pins once sign-off counted each partition at the 72 mW of its own run; the top's own cells read 1.28%, as in run 9, whose sign-off had counted no partition power. Run 8 had read 1.59% on VDD at the fabric FIFO memories, before their M5 straps were widened and doubled. With the partition's pins on M7 straps (run 11), a drop model of the top reads 5.9 mV at the partitions, and the partition's own drop rises to 0.60% against its 0.5%. Open
    * - 15
      - Traffic round a torus ring with no rule that changes VC. The ring's
        buffers wait on each other in a circle and deadlock.

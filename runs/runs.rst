@@ -163,3 +163,25 @@ area in um2. A dash means that the stage was not reached.
      - 0
      - 315,781
      - r10_rebuild_and_whole_signoff
+   * - 11
+     - icp_port
+     - ee3de56
+     - ECO, whole sign-off (fails its drop share)
+     - +3.1 (sign-off)
+     - 0
+     - +0.45 (sign-off)
+     - 5
+     - 0
+     - 14,783
+     - r11_vc_slot_fix_and_partition_supply_pins
+   * - 11
+     - taormina_icp
+     - ee3de56
+     - ECO, stopped on a setup miss
+     - -11.5
+     - -11.5
+     - +7.24
+     - 2,881 (M4 1,906, M2 518, M6 400)
+     - 0
+     - 316,327
+     - r11_vc_slot_fix_and_partition_supply_pins
