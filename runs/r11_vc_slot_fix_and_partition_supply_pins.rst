@@ -117,6 +117,13 @@ The failing path runs from ``u_alloc.grant_vc[1]`` to port 0's
 ``xb_rx_grant_vc[1]``, across half the strip, and begins with six BUFx2
 buffers in a row that the placement repair left on it, about 125 ps.
 
+One fix was tried in a scratch copy on 4 threads and not kept: the top's
+global route step removed every repair buffer whose single load was another
+repair buffer before it repaired again. That took out 9,176 buffers, most
+of them repeaters on the band's long wires, and the repair after it ended
+at -72.2 ps with 34 failing ends. A fix has to tell the six buffers that
+stand together, with about 1 fF on each, from repeaters along a wire.
+
 Not done
 --------
 
