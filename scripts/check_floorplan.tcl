@@ -318,7 +318,7 @@ foreach bterm [$block getBTerms] {
 }
 set supply_layers [lsort -unique $supply_layers]
 set wanted_top [expr {$level eq "icp_port" ? "M6" : "M7"}]
-set wanted_supply [expr {$level eq "icp_port" ? "M6" : "M9"}]
+set wanted_supply [expr {$level eq "icp_port" ? "M7" : "M9"}]
 verdict "routing layers" [expr {$::env(MAX_ROUTING_LAYER) eq $wanted_top && $::env(MIN_ROUTING_LAYER) eq "M2"}] \
   "signals on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER) ($wanted_top planned)"
 verdict "supply pins" [expr {$supply_layers eq $wanted_supply}] "on [join $supply_layers {, }] ($wanted_supply planned)"
