@@ -553,13 +553,46 @@ module icp_port_tb;
     wait_cycles(100);
   endtask
 
+  // Have the partner send, while up, an init flit with init_ack = 1 as its link start sent them
+  task automatic send_stale_init(output logic [7:0] expected_seq);
+    flit_t flit;
+    int waited;
+    bit sent;
+    sent = 1'b0;
+    waited = 0;
+    while (!sent) begin
+      // Wait for a flit boundary with a nonzero next seq
+      do begin
+        @(negedge rxclk);
+        waited++;
+        if (waited > 2000) fail(test, "the partner never sent the stale init flit");
+      end while (!(u_partner.endpoint.beat_index == BEATS_PER_FLIT && u_partner.endpoint.up
+                   && !u_partner.endpoint.replaying && u_partner.endpoint.next_seq != 8'd0));
+
+      // Build the next flit as in link start; a marker may go first
+      expected_seq = u_partner.endpoint.next_seq;
+      u_partner.endpoint.up = 1'b0;
+      do @(negedge rxclk); while (u_partner.endpoint.beat_index != 1);
+      u_partner.endpoint.up = 1'b1;
+      sent = u_partner.endpoint.current_info.kind == FLIT_INIT;
+    end
+
+    // Give it the ack and credits of link start, and keep the partner's present replay toggle. Its header has
+    // already gone into the partner's line history, so it is rewritten there as well.
+    flit = u_partner.endpoint.current;
+    flit[0] = set_link_fields(flit[0], FLIT_INIT, 1'b1, header_replay_req(flit[0]), 8'd0, 8'd255, 32'd0);
+    flit = seal_flit(flit);
+    u_partner.endpoint.current = flit;
+    u_partner.produced_beats[(u_partner.produced - 1) % $size(u_partner.produced_beats)] = flit[0];
+  endtask
+
   task automatic run_crc_one();
     logic [31:0] seen_set;
     logic [31:0] seen_clear;
     int requests;
     int replays;
     int beats [4];
-    note("crc_one: bad CRCs with one flit held, ack loops checked through each replay");
+    note("crc_one: bad CRCs with one flit held, ack loops checked through each replay, a stale init flit");
     u_partner.set_drain_period(11);
     u_partner.set_lane_skew(0, 1);
     u_partner.set_lane_skew(2, 3);
@@ -604,6 +637,29 @@ module icp_port_tb;
     wait_cycles(300);
     check(u_partner.endpoint.replays == replays + 1, "a flit of reserved type did not cost exactly one replay");
     note("flit of reserved type 5 toward the port, one replay");
+
+    // A late init flit of the partner's link start, with init_ack = 1 and seq 0 != E, is ignored while up
+    begin
+      int inits;
+      bit toggle;
+      logic [7:0] expected_seq;
+      replays = u_partner.endpoint.replays;
+      requests = u_partner.endpoint.replay_requests;
+      inits = link_inits;
+      toggle = u_partner.endpoint.toggle_seen;
+      send_stale_init(expected_seq);
+      note($sformatf("stale init flit with init_ack = 1 toward the port, which expects seq %0d", expected_seq));
+      poll_status(30, 2, seen_set, seen_clear);
+      check(!seen_set[STATUS_WAITING], "a stale init flit made the port wait for a replay");
+      check(!seen_clear[STATUS_UP] && ctl_link_up === 1'b1 && link_inits == inits, "a stale init flit took the link down");
+      wait_cycles(100);
+      check(u_partner.endpoint.toggle_seen == toggle, "a stale init flit made the port request a replay");
+      check(u_partner.endpoint.replays == replays, "a stale init flit cost a replay");
+      check(u_partner.endpoint.replay_requests == requests, "a flit was lost after a stale init flit");
+      expect_register(REG_CRC_ERRORS, 32'(expected_crc_errors), "CRC_ERRORS after a stale init flit");
+      expect_register(REG_LOST, 32'd0, "LOST after a stale init flit");
+      note("stale init flit ignored: no replay request, no error, link still up");
+    end
 
     // Three bad flits in a row keep the lock; the fourth makes the receiver hunt
     replays = u_partner.endpoint.replays;
