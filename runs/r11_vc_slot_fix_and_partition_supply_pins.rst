@@ -90,7 +90,10 @@ partition's own drop rose from 0.41% to 0.60%, because its analysis now
 feeds the M7 pins, and the current of each VC SRAM, which sign-off also
 takes at the middle of its pins, climbs to M7 through a few six-cut M6 to
 M7 via arrays: those beside the SRAMs carry 0.66 mA each. Mutant 110 is a
-survivor of the new draw, and has no test yet.
+survivor of the new draw. The partition bench's ``test=crc_one`` has since
+had a stale init flit sent to the port while the link is up, which must be
+ignored, and it fails with mutant 110 (commit after this run; the sign-off
+mutant check has not been run on it).
 
 A second grid with the partition's M7 straps at 1.35 um was built to halve
 that via current. Its ECO ended at -55.7 ps setup at SS with one hold end
