@@ -92,8 +92,12 @@ takes at the middle of its pins, climbs to M7 through a few six-cut M6 to
 M7 via arrays: those beside the SRAMs carry 0.66 mA each. Mutant 110 is a
 survivor of the new draw. The partition bench's ``test=crc_one`` has since
 had a stale init flit sent to the port while the link is up, which must be
-ignored, and it fails with mutant 110 (commit after this run; the sign-off
-mutant check has not been run on it).
+ignored, and it fails with mutant 110 (commit b58dd78). Sign-off's function checks
+on that commit (``--only design,bench,coverage,mutants``) passed: 100% of
+lines and branches, 28 of 30 mutants caught over all modules and 18 of 20
+in control logic. The survivors left (7, 12, 90 and 108) are those that the
+design review lists as changing no port output or as a gap in the
+interface.
 
 A second grid with the partition's M7 straps at 1.35 um was built to halve
 that via current. Its ECO ended at -55.7 ps setup at SS with one hold end
