@@ -141,7 +141,7 @@ set floorplan_utilization [expr {100.0 * [component_area $::env(CHECK_FLOORPLAN_
 set placed_utilization [expr {100.0 * [component_area $::env(CHECK_DEF)] / $core_area}]
 if {$level eq "icp_port"} {
   verdict utilization [expr {abs($floorplan_utilization - 53.0) <= 1.5}] \
-    [format "%.1f%% at floorplan (53%% planned), %.1f%% placed" $floorplan_utilization $placed_utilization]
+    [format "%.1f%% at floorplan (53%% planned, 1.5 points allowed), %.1f%% placed" $floorplan_utilization $placed_utilization]
 } else {
   verdict utilization [expr {$placed_utilization < 70.0}] \
     [format "%.1f%% at floorplan, %.1f%% placed" $floorplan_utilization $placed_utilization]
@@ -318,10 +318,37 @@ foreach bterm [$block getBTerms] {
 }
 set supply_layers [lsort -unique $supply_layers]
 set wanted_top [expr {$level eq "icp_port" ? "M6" : "M7"}]
-set wanted_supply [expr {$level eq "icp_port" ? "M7" : "M9"}]
+set wanted_supply [expr {$level eq "icp_port" ? "M6" : "M9"}]
 verdict "routing layers" [expr {$::env(MAX_ROUTING_LAYER) eq $wanted_top && $::env(MIN_ROUTING_LAYER) eq "M2"}] \
   "signals on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER) ($wanted_top planned)"
 verdict "supply pins" [expr {$supply_layers eq $wanted_supply}] "on [join $supply_layers {, }] ($wanted_supply planned)"
+
+# Keep the partition's supply metal at its signal layers, since the layers above belong to the top
+if {$level eq "icp_port"} {
+  set strap_layers {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        set layer [$box getTechLayer]
+        if {[$box isVia]} {
+          set via [$box getBlockVia]
+          if {$via eq "NULL"} {
+            set via [$box getTechVia]
+          }
+          set layer [$via getTopLayer]
+        }
+        if {$layer ne "NULL"} {
+          lappend strap_layers [$layer getName]
+        }
+      }
+    }
+  }
+  set strap_layers [lsort -unique $strap_layers]
+  set above [lsearch -all -inline -regexp $strap_layers {^M[789]$}]
+  verdict "supply layers" [expr {[llength $strap_layers] && ![llength $above]}] \
+    "straps on [join $strap_layers {, }] (M6 and below planned)"
+}
 
 # Clock gates
 set gates 0

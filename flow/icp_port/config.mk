@@ -26,7 +26,7 @@ export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MEMORY_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
-# The outline comes from the synthesized area at 53% utilization, written by icp_port_outline.tcl.
+# The fixed outline is written by icp_port_outline.tcl, which reports the starting utilization.
 -include $(ICP_BUILD)/outline.mk
 export FOOTPRINT_TCL = $(ICP_SCRIPTS)/icp_port_pins.tcl
 export POST_FLOORPLAN_TCL = $(ICP_SCRIPTS)/scan_replace.tcl

@@ -1,8 +1,9 @@
-# Partition outline from the synthesized netlist
+# Partition outline
 
-# The starting utilization and the shape come from the floorplan of the plan.
-set utilization 0.53
-set aspect [expr {140.0 / 95.0}]
+# The outline was fixed at RTL freeze from that netlist's area at 53% starting utilization, so that a later
+# change is taken up by utilization. The floorplan check holds the start to 53% within 1.5 points.
+set die_width 149.742
+set die_height 102.330
 set margin 1.08
 
 foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
@@ -31,30 +32,16 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core on the row and site grid
-foreach lib [$db getLibs] {
-  set found [$lib findSite $::env(PLACE_SITE)]
-  if {$found ne "NULL"} {
-    set site $found
-  }
-}
-set row_height [expr {double([$site getHeight]) / $dbu}]
-set site_width [expr {double([$site getWidth]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set rows [expr {int(ceil(sqrt($core_area / $aspect) / $row_height))}]
-set core_height [expr {$rows * $row_height}]
-set sites [expr {int(ceil($core_area / $core_height / $site_width))}]
-set core_width [expr {$sites * $site_width}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-
+# Report the starting utilization of this netlist
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_width / $core_height}]
 puts [format "Cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height \
-  [expr {100.0 * ($cell_area + $macro_area) / $core_width / $core_height}]]
+  $cell_area $macro_area $core_width $core_height $die_width $die_height $utilization]
 
 # Write the outline for the flow
 set out [open $::env(OUTLINE_OUT) w]
-puts $out "# Written by flow/scripts/icp_port_outline.tcl from the synthesized netlist"
+puts $out "# Written by flow/scripts/icp_port_outline.tcl"
 puts $out [format "export DIE_AREA = 0 0 %.3f %.3f" $die_width $die_height]
 puts $out [format "export CORE_AREA = %.3f %.3f %.3f %.3f" $margin $margin \
   [expr {$margin + $core_width}] [expr {$margin + $core_height}]]

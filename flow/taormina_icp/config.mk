@@ -27,7 +27,7 @@ export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(ICP_PORT_VIEWS)/icp
 export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
-# The outline follows from the partition's abstract and the strip's regions, written by taormina_icp_outline.tcl.
+# The fixed outline and the strip's regions are written by taormina_icp_outline.tcl.
 -include $(ICP_BUILD)/outline.mk
 export FOOTPRINT_TCL = $(ICP_SCRIPTS)/taormina_icp_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(ICP_SCRIPTS)/scan_replace.tcl
