@@ -26,7 +26,7 @@ TOP = $(BUILD)/taormina_icp
 TOP_RESULTS = $(TOP)/flow/results/asap7/taormina_icp/base
 
 .PHONY: all ci ci-checks ci-sources synth-port floorplan-port place-port views-port final-views-port cts-port grt-port \
-        route-port final-port eco-port check-port check-port-rotated \
+        route-port final-port eco-port check-port check-port-rotated check-port-supply-layer \
         check-placed-faults equiv-port equiv-placed-port early-port synth-top floorplan-top place-top check-top \
         early-top band-top clock-report-port cts-top grt-top route-top final-top eco-top clock-report-top \
         signoff signoff-port signoff-top signoff-scripts clean FORCE
@@ -169,6 +169,13 @@ check-port-rotated: $(PORT)/placed.odb scripts/check_floorplan.tcl
 	sed -E '0,/fakeregfile_128x64 \+ (FIXED|PLACED) \( ([0-9]+) ([0-9]+) \) FN/s//fakeregfile_128x64 + \1 ( \2 \3 ) W/' \
 	  $(PORT)/placed.def > $(PORT)/rotated.def
 	! $(call flow_script,icp_port,scripts/check_floorplan.tcl,check_rotated,CHECK_DEF=$(abspath $(PORT)/rotated.def) CHECK_FLOORPLAN_DEF=$(abspath $(PORT)/floorplan.def))
+
+# Floorplan check on a layout with one VDD strap on M7, which it must refuse
+check-port-supply-layer: $(PORT)/placed.odb scripts/check_floorplan.tcl
+	sed -E '0,/^( *)\+ ROUTED M5 120 \+ SHAPE STRIPE/s//\1+ ROUTED M7 544 + SHAPE STRIPE ( 2000 2000 ) ( 2000 90000 )\n\1NEW M5 120 + SHAPE STRIPE/' \
+	  $(PORT)/placed.def > $(PORT)/supply_layer.def
+	grep -q 'ROUTED M7 544' $(PORT)/supply_layer.def
+	! $(call flow_script,icp_port,scripts/check_floorplan.tcl,check_supply_layer,CHECK_DEF=$(abspath $(PORT)/supply_layer.def) CHECK_FLOORPLAN_DEF=$(abspath $(PORT)/floorplan.def))
 
 # Placed check on five faulty copies of the partition, each of which it must refuse for its reason
 PLACED_FAULTS = $(PORT)/placed_faults
@@ -352,7 +359,7 @@ signoff-top: eco-top $(PORT_FINAL_VIEWS) bump-sources
 	signoff run signoff/taormina_icp.toml -j $(THREADS) --record
 
 signoff-scripts: eco-port eco-top
-	$(MAKE) -k $(FINAL_CHECKS) clock-report-port clock-report-top check-port check-top check-scan-port check-scan-top check-xprop check-slvt check-faults flat-timing check-faults-flat \
+	$(MAKE) -k $(FINAL_CHECKS) clock-report-port clock-report-top check-port check-port-supply-layer check-top check-scan-port check-scan-top check-xprop check-slvt check-faults flat-timing check-faults-flat \
 	  check-power-ratio check-faults-power
 
 # Continuous integration

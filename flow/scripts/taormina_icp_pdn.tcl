@@ -12,7 +12,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # and the center's logic. A grid analysis loaded with that run's instance power read 2.10% for that grid and
 # 1.08% with M5, M6 and M7 at 2.7 um and the mesh widened: the M6 pitch gave most of the gain, and wider M6
 # straps at 5.4 um did not. The M8 and M9 straps stay under the layers' 2 um width limit, and the offset keeps
-# a VDD and VSS pair under each bump site. The partitions bring their own M7 straps as supply pins.
+# a VDD and VSS pair under each bump site. The M7 straps cross every partition and feed its M6 supply pins.
 # pdngen's default via arrays break the cut spacing above M6, so every connection from M6 up has its cut pitch.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -29,9 +29,9 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.114 0.114}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Partitions: their M7 supply pins meet the M8 straps above them
+# Partitions: their M6 supply pins meet the M7 straps above them
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells icp_port -orient {R0 MY} -halo {0 0 0 0}
-add_pdn_connect -grid partitions -layers {M7 M8} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Memories: M5 straps across their M4 supply pins
 # Each fabric FIFO memory draws about 9 mW within its 8.4 um width, north of the last VDD bump row. On the top
