@@ -21,6 +21,42 @@ for {set round 2} {$round <= 3} {incr round} {
   if {[worst_slack -max -scene slow] < $before + 1.0} break
 }
 
+# Take out repair buffers stacked at a driver, then size the cells that drive the rest
+# Each round of setup repair can put a new buffer ahead of the last one at a weak driver instead of sizing it,
+# so chains of up to eight buffers stand within a few um, each driving only the next. On the top of run 11
+# such a chain at the allocator's grant register cost about 125 ps and missed setup by 11.5 ps after routing.
+# Repeaters spaced along a wire are kept: only a buffer whose single load is another repair buffer within
+# STACKED_BUFFER_REACH um goes.
+if {[info exists ::env(STACKED_BUFFER_REACH)]} {
+  set block [ord::get_db_block]
+  set reach [expr {$::env(STACKED_BUFFER_REACH) * [$block getDbUnitsPerMicron]}]
+  set stacked {}
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    set loads {}
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [llength [[$iterm getNet] getBTerms]]} continue
+      foreach sink [[$iterm getNet] getITerms] {
+        if {[$sink isInputSignal]} {
+          lappend loads [$sink getInst]
+        }
+      }
+    }
+    if {[llength $loads] != 1 || ![string match rebuffer* [[lindex $loads 0] getName]]} continue
+    lassign [$inst getLocation] x0 y0
+    lassign [[lindex $loads 0] getLocation] x1 y1
+    if {abs($x1 - $x0) + abs($y1 - $y0) <= $reach} {
+      lappend stacked [$inst getName]
+    }
+  }
+  puts "Stacked repair buffers: [llength $stacked]"
+  if {[llength $stacked]} {
+    remove_buffers {*}$stacked
+    estimate_parasitics -placement
+    repair_timing -setup -skip_buffering
+  }
+}
+
 # Legalize the new and resized cells
 detailed_placement
 check_placement

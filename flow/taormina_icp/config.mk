@@ -35,6 +35,7 @@ export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(ICP_SCRIPTS)/taormina_icp_pdn.tcl
+export POST_PDN_TCL = $(ICP_SCRIPTS)/taormina_icp_pdn_trim.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
@@ -44,6 +45,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(ICP_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(ICP_SCRIPTS)/place_repair.tcl
+export STACKED_BUFFER_REACH = 5
 export SCAN_CHAINS = 32 lclk 33 lclk 34 fclk
 export SCAN_BUFFER_VT = L
 
