@@ -245,7 +245,7 @@ $(STAMPS)/floorplan-top.hash: $(TOP)/synth/taormina_icp.v $(PORT)/final_views/ic
   tools/tools.mk flow/taormina_icp/config.mk \
   flow/scripts/taormina_icp_outline.tcl flow/scripts/taormina_icp_floorplan.tcl flow/scripts/taormina_icp_macros.tcl \
   flow/scripts/taormina_icp_pins.tcl flow/scripts/taormina_icp_regions.tcl flow/scripts/pin_util.tcl \
-  flow/scripts/taormina_icp_pdn.tcl flow/scripts/scan_replace.tcl
+  flow/scripts/taormina_icp_pdn.tcl flow/scripts/taormina_icp_pdn_trim.tcl flow/scripts/scan_replace.tcl
 $(TOP)/floorplan.odb: $(STAMPS)/floorplan-top.hash
 	$(call hand_over,taormina_icp,$(TOP)/synth/taormina_icp.v,constraints/taormina_icp.flow.sdc)
 	$(call flow_script,taormina_icp,flow/scripts/taormina_icp_outline.tcl,outline,OUTLINE_OUT=$(abspath $(TOP)/outline.mk))

@@ -467,15 +467,16 @@ the die pins of its port, with ``lclk`` in the middle of the edge. The
 crossbar, control and scan pins are on the north edge. At the top, the PHY
 pins of port N are on the south edge under ``u_portN``, and the fabric,
 AHB-Lite and ``fclk`` pins are on the north edge over the center. Channels
-between partitions are at most 12 um wide. Partitions route signals up to M6
-and the top up to M7. The partitions' M7 carries their supply straps, so the
-top routes no signal over a partition.
+between partitions are at most 12 um wide. A partition keeps all its metal,
+supply straps and pins included, at M6 and below. Everything above a partition
+belongs to the top, which routes signals up to M7 and crosses each partition
+with its M7 supply straps.
 
 Band
 ~~~~
 
-The top cannot route over the partitions, so the buses run along the band on
-the horizontal layers M4 and M6. At 100 um the band has
+Over the partitions the top can route only on vertical M7, so the buses run
+along the band on the horizontal layers M4 and M6. At 100 um the band has
 2,083 tracks on M4 (48 nm pitch) and 1,562 on M6 (64 nm pitch), 3,645 in all.
 
 Each partition exchanges about 215 bits each way with the crossbar, so the
@@ -554,13 +555,13 @@ replaced by its measured power once the top bench workload has run.
      - grid
      - share of the drop
    * - ``icp_port``
-     - M1 and M2 rails, M5 and M7 straps at 2.7 um and M6 straps at 5.4 um,
-       M5 straps across the macros, supply pins on M7
+     - M1 and M2 rails, M5 and M6 straps at 2.7 um, M5 straps across the
+       macros, supply pins on the M6 straps
      - 0.5%
    * - ``taormina_icp``
-     - M5, M6 and M7 straps at 2.7 um outside the partitions, and an M8 and
-       M9 mesh of 1.9 um straps at 6.25 um, fed at the bumps and joined to the
-       partitions' M7 pins
+     - M5, M6 and M7 straps at 2.7 um (M7 over the partitions too, joined to
+       their M6 pins at every crossing), and an M8 and M9 mesh of 1.9 um
+       straps at 6.25 um, fed at the bumps
      - 1.5%
 
 The chip's bump map is not known yet. The top assumes one VDD and one VSS bump
@@ -570,11 +571,13 @@ The first VDD row is 25 um from the south edge, so the last one is 37 um from
 the north edge, where the fabric FIFO memories and the center's logic draw
 the most current. The top's grid pitch was set by that corner (run 6).
 
-The top's drop analysis takes a partition's current at the middle of each of
-its supply pins. With the pins on the partition's M6 straps, each 0.288 um
-strap took its 5.4 mA there and the partitions' pins dropped 2.3% (run 10).
-On the 55 M7 straps of a rail, each pin takes about a fiftieth of the current
-and meets the M8 mesh every 6.25 um.
+The drop is judged at SS (0.63 V), where each SRAM draws 4.8 mA. The top's
+drop analysis takes a partition's current at the middle of each of its supply
+pins, so that current reaches the top's grid through the few crossings next to
+that point. With 19 M6 pin straps of a rail at 5.4 um, each took 5.4 mA and
+the partitions' pins dropped 2.3% (run 10). The partition's M6 straps stand at
+2.7 um, which gives 37 pins a rail, and the top's via arrays at the crossings
+over a partition keep their cuts at the 80 nm pitch in both directions.
 
 Deadlock freedom
 ----------------

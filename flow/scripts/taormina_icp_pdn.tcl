@@ -30,8 +30,11 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.114 0.114}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Partitions: their M6 supply pins meet the M7 straps above them
+# Sign-off takes each pin's current, about 2.9 mA at SS, at the middle of the pin, so it reaches the top's grid
+# through the few crossings next to it. Their via arrays keep the cuts 48 nm apart both ways, 21 cuts where
+# the core grid's pitch gives 6.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells icp_port -orient {R0 MY} -halo {0 0 0 0}
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 # Memories: M5 straps across their M4 supply pins
 # Each fabric FIFO memory draws about 9 mW within its 8.4 um width, north of the last VDD bump row. On the top
