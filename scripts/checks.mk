@@ -31,7 +31,7 @@ CHECK_ENVIRONMENT = SIMULATOR='$(SIMULATOR)' SIMULATOR_OPTIONS='$(SIMULATOR_OPTI
 SCAN_SCRIPTS = scripts/scan_shift.sh scripts/scan_chains.tcl scripts/scan_shift_tb.sv scripts/cell_models.sh
 XPROP_SCRIPTS = scripts/xprop.sh scripts/xprop_tb.sv scripts/cell_models.sh
 
-.PHONY: check-scan-port check-scan-top check-xprop check-slvt check-faults
+.PHONY: check-scan-port check-scan-top check-xprop check-slvt check-faults bench-depths
 
 # Scan shift through every chain
 check-scan-port: $(CHECK_PORT_NETLIST) $(MACRO_MODELS) $(SCAN_SCRIPTS)
@@ -44,6 +44,11 @@ check-scan-top: $(CHECK_TOP_NETLIST) $(CHECK_PORT_NETLIST) $(MACRO_MODELS) $(SCA
 check-xprop: $(BUILD)/icp_port/synth/icp_port.v $(BUILD)/taormina_icp/synth/taormina_icp.v $(RTL_SOURCES) \
   $(MACRO_MODELS) $(XPROP_SCRIPTS)
 	@$(CHECK_ENVIRONMENT) scripts/xprop.sh $(CHECKS)/xprop $(BUILD)/icp_port/synth/icp_port.v $(BUILD)/taormina_icp/synth/taormina_icp.v
+
+# Partition bench at every receive FIFO depth that the interface allows, outside CI
+BENCH_DEPTHS = 6 7 8
+bench-depths: designs/icp_port.json $(RTL_SOURCES) $(MACRO_MODELS) $(wildcard tb/*.sv) scripts/bench_depths.sh scripts/cell_models.sh
+	@$(CHECK_ENVIRONMENT) scripts/bench_depths.sh $(CHECKS)/bench_depths $(BENCH_DEPTHS)
 
 # SLVT share of standard cells at each level and over the block
 SLVT_LEFS = $(foreach vt,R L SL,cells $(vt) $(CHECK_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
