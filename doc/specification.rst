@@ -205,11 +205,12 @@ lclk. Between two markers, at most 2,041 beats apart, that gains 0.82 beat,
 which the dropped marker then returns. At most 5 + 1 = 6 entries are in use,
 so 6 is the least safe depth.
 
-The pointers step through one code word per entry, in a cyclic Gray code in
-which every step, the wrap included, changes exactly one bit. Such a code
-exists only for an even length, because each step changes the parity of the
-code word and the wrap must return to the starting word. ``RX_FIFO_DEPTH`` is
-therefore 6 or 8, never 7, and it is chosen after trial synthesis.
+The pointers are Johnson counters of ``RX_FIFO_DEPTH`` bits. Each steps
+through 2 x ``RX_FIFO_DEPTH`` code words, and every step, the wrap included,
+changes exactly one bit. A cyclic Gray code needs an even number of words,
+and a Johnson counter has one at every depth, so ``RX_FIFO_DEPTH`` can be 6, 7
+or 8. It is chosen after trial synthesis, and ``make bench-depths`` runs the
+partition bench at all three.
 
 Markers and deskew
 ~~~~~~~~~~~~~~~~~~

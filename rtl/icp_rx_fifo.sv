@@ -166,8 +166,8 @@ module icp_rx_fifo #(
   end
 
   // Pointer rules
-  depth_allowed: assert property (@(posedge lclk) DEPTH == 6 || DEPTH == 8)
-    else $error("RX_FIFO_DEPTH must be 6 or 8");
+  depth_allowed: assert property (@(posedge lclk) DEPTH >= 6 && DEPTH <= 8)
+    else $error("RX_FIFO_DEPTH must be 6 to 8");
 
   function automatic int ptr_position(input logic [PTR_W-1:0] ptr);
     int ones;
