@@ -168,6 +168,7 @@
       "+test=reset_link",
       "+test=reset_fabric",
       "+test=reset_rx",
+      "+test=reset_fabric_phases",
       "+test=crc",
       "+test=routes",
       "+test=secded",

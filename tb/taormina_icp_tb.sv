@@ -235,8 +235,16 @@ module taormina_icp_tb;
   bit              record_arrivals = 0;
   int              arrivals [8][$];
 
+  realtime         lclk_rise = 0.0;
+  realtime         fclk_rise = 0.0;
+
   always @(posedge lclk) begin
     lcycle++;
+    lclk_rise = $realtime;
+  end
+
+  always @(posedge fclk) begin
+    fclk_rise = $realtime;
   end
 
   always @(posedge fclk) begin
@@ -1282,6 +1290,91 @@ module taormina_icp_tb;
                    u_source.abandoned_flits, u_sink.partial_flits));
   endtask
 
+  // frst_n asserted at 64 phases of one fclk period, each at another beat of the injection
+  // stream, under transit, injection and ejection traffic. The read sides of the fabric FIFOs see
+  // the reset at every phase against lclk too, because the clocks drift.
+  task automatic run_reset_fabric_phases();
+    localparam int STEPS = 64;
+    localparam real FCLK_NS = 0.952;
+    logic [31:0] data;
+    bit error;
+    int unsigned hangs;
+    int unsigned lost_then;
+    real earliest;
+    real latest;
+
+    permutation_on();
+    eject_on[6] = 1'b1;
+    route_write('h0C1, {24'h0, 4'd1, 4'd1});
+    route_write('h006, 32'h0);
+    inject_dests = '{'h0C1, 'h006};
+    inject_on = 1'b1;
+    u_source.idle_percent = 0;
+    u_sink.stall_percent = 10;
+    note("transit on every port, injection to port 1 and the fabric, ejection from port 6");
+    wait_lclk(600);
+
+    earliest = FCLK_NS;
+    latest = 0.0;
+    for (int step = 0; step < STEPS; step++) begin
+      real fclk_phase;
+      real lclk_phase;
+      longint unsigned start;
+
+      // Find an fclk edge at the step's beat of the stream
+      wait_lclk(60 + step % 5);
+      start = fcycle;
+      do begin
+        @(posedge fclk);
+      end while (u_source.beat != step % 8 && fcycle - start < 400);
+      if (u_source.beat != step % 8) begin
+        fail($sformatf("step %0d: the fabric source never reached beat %0d", step, step % 8));
+      end
+
+      // Assert frst_n half a step past the step's phase, never on an edge
+      #(FCLK_NS * (real'(step) + 0.5) / STEPS);
+      board.allow_loss(FLOW_EJECT, FLOW_EJECT + 7);
+      board.allow_loss(FLOW_INJECT, 65535);
+      fabric_loss_until = u_source.cycle + 1;
+      frst_n = 1'b0;
+      fclk_phase = $realtime - fclk_rise;
+      lclk_phase = $realtime - lclk_rise;
+      if (fclk_phase < earliest) earliest = fclk_phase;
+      if (fclk_phase > latest) latest = fclk_phase;
+      if (step % 8 == 7) begin
+        note($sformatf("frst_n step %0d: %0.3f ns after fclk, %0.3f ns after lclk, source beat %0d",
+                       step, fclk_phase, lclk_phase, step % 8));
+      end
+      repeat (6) @(posedge fclk);
+      #0.13;
+      frst_n = 1'b1;
+    end
+    note($sformatf("frst_n asserted at %0d phases from %0.3f to %0.3f ns after fclk", STEPS,
+                   earliest, latest));
+    if (latest - earliest < FCLK_NS * (STEPS - 1.5) / STEPS) begin
+      fail("the reset phases do not span an fclk period");
+    end
+
+    // A transfer in the first cycle after the last release
+    hangs = u_ahb.hangs;
+    u_ahb.read(REG_ID, data, error);
+    if (error || data != ID_VALUE || u_ahb.hangs != hangs) begin
+      fail($sformatf("ID read after frst_n: 0x%08h, error %0d", data, error));
+    end
+
+    // Traffic goes on after the sweep, and every credit comes back
+    u_source.idle_percent = 10;
+    lost_then = board.lost;
+    wait_lclk(1500);
+    note("stop the traffic");
+    all_traffic_off();
+    stop_injection(400);
+    wait_delivered(5000);
+    check_credits_full(600);
+    note($sformatf("%0d flits lost in the resets so far, source abandoned %0d flits, sink dropped %0d partial flits",
+                   lost_then, u_source.abandoned_flits, u_sink.partial_flits));
+  endtask
+
   // A single flit from a partner to a quiet output
   task automatic send_one(input int from, input int direction, input logic [1:0] vc);
     transit_direction[from] = direction;
@@ -1867,6 +1960,7 @@ module taormina_icp_tb;
       "reset_link": run_reset("link");
       "reset_fabric": run_reset("fabric");
       "reset_rx": run_reset("rx");
+      "reset_fabric_phases": run_reset_fabric_phases();
       "crc": run_crc();
       "routes": run_routes();
       "secded": run_secded();
