@@ -479,6 +479,13 @@ Two inputs that ask for one output in one cycle are served in round-robin
 order over inputs 0 to 8, and the VCs of one input in round-robin order. A
 grant needs ``xb_tx_ready`` and a credit for the output VC.
 
+``ctl_idle`` is registered, and it follows the crossbar paths with a fixed
+lag. After a beat on ``xb_rx_data`` in cycle *c*, ``ctl_idle`` is 0 in cycles
+*c* and *c+1*, and it can rise in cycle *c+2* at the earliest. After a beat on
+``xb_tx_data`` in cycle *c*, it is 0 in cycle *c+2*. A flit that arrives on
+``xb_tx`` at an idle partition can still find ``ctl_idle`` at 1 in cycles *c*
+and *c+1*.
+
 Register bus
 ~~~~~~~~~~~~
 

@@ -173,6 +173,9 @@ module icp_port_tb;
   int starts_window = 0;
   int delivered_window = 0;
   bit tx_valid_before [2] = '{1'b0, 1'b0};
+  bit rx_valid_before [2] = '{1'b0, 1'b0};
+  bit idle_before = 1'b0;
+  int idle_rises_at_bound = 0;
 
   // Traffic sources
   bit partner_traffic = 1'b0;
@@ -315,11 +318,16 @@ module icp_port_tb;
       // Idle means nothing held and nothing on the crossbar paths
       if (ctl_idle === 1'b1) begin
         check(xb_rx_req === 4'd0 && xb_rx_valid === 1'b0, "ctl_idle is 1 while a flit waits for the crossbar");
+        check(!rx_valid_before[0], "ctl_idle is 1 in the cycle after a beat on xb_rx");
         check(!tx_valid_before[1], "ctl_idle is 1 two cycles after a beat on xb_tx");
+        if (!idle_before && rx_valid_before[1]) idle_rises_at_bound++;
       end
     end
+    idle_before = (ctl_idle === 1'b1);
     tx_valid_before[1] = tx_valid_before[0];
     tx_valid_before[0] = (xb_tx_valid === 1'b1);
+    rx_valid_before[1] = rx_valid_before[0];
+    rx_valid_before[0] = (xb_rx_valid === 1'b1);
 
     // Nothing is offered while the link clock domain is in reset
     if (in_link_reset) begin
@@ -502,6 +510,7 @@ module icp_port_tb;
     note($sformatf("flits to the port %0d, from the port %0d, discarded %0d and %0d", u_xbar.delivered,
                    u_xbar.arrived, u_xbar.lost_rx, u_xbar.lost_tx));
     check(u_partner.loops_checked > 0, "no ack loop was measured");
+    note($sformatf("ctl_idle rose %0d times two cycles after a beat on xb_rx", idle_rises_at_bound));
   endtask
 
   // Runs
