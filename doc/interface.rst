@@ -141,7 +141,11 @@ header lane starts with 8'h0F, a header lane can match only after 5 or more bit
 errors. The transmitter sends a marker between two flits, never inside one:
 after every ``am_interval`` flits (port register CONFIG, 255 after reset, so at
 least one every 2,041 beats), before every init flit, and before the first
-flit of every replay.
+flit of every replay. The one exception is a flit whose header is already in
+the transmitter when link start begins. It is sent as an init flit (see "Link
+start") and may follow the flit before it with no marker between them. Its
+header is on ``phy_tx_data`` 1 to 3 cycles after the cycle of
+``ctl_link_init``, and there is at most one such flit for each link start.
 
 Receive framing
 ~~~~~~~~~~~~~~~

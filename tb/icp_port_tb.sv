@@ -177,6 +177,14 @@ module icp_port_tb;
   bit idle_before = 1'b0;
   int idle_rises_at_bound = 0;
 
+  // Transmit framing on phy_tx_data
+  int tx_position = -1;
+  bit tx_marker_before = 1'b0;
+  longint link_init_cycle = -100;
+  bit unmarked_init_allowed = 1'b0;
+  int init_after_marker = 0;
+  int init_in_pipeline = 0;
+
   // Traffic sources
   bit partner_traffic = 1'b0;
   int partner_limit = 0;
@@ -336,6 +344,49 @@ module icp_port_tb;
     end
 
     if (cycle > watchdog_cycles) fail(test, $sformatf("watchdog: no verdict after %0d cycles", watchdog_cycles));
+  end
+
+  // Transmit framing: a marker ahead of every init flit but one already in the transmitter
+  always @(posedge lclk) begin
+    bit resetting;
+    resetting = in_link_reset || lrst_n !== 1'b1;
+
+    // Start over on reset, and allow one unmarked init flit at each link start
+    if (resetting) begin
+      tx_position = -1;
+      unmarked_init_allowed = 1'b0;
+    end else if (ctl_link_init === 1'b1) begin
+      link_init_cycle = cycle;
+      unmarked_init_allowed = 1'b1;
+    end
+
+    // Find the first marker, then follow the flit boundaries
+    if (!resetting && tx_position < 0) begin
+      if (phy_tx_data === marker_beat()) begin
+        tx_position = 0;
+        tx_marker_before = 1'b1;
+      end
+    end else if (!resetting && tx_position == 0) begin
+      if (phy_tx_data === marker_beat()) begin
+        tx_marker_before = 1'b1;
+      end else begin
+        if (phy_tx_data[2:0] == FLIT_INIT) begin
+          if (tx_marker_before) begin
+            init_after_marker++;
+          end else if (unmarked_init_allowed && cycle - link_init_cycle >= 1 && cycle - link_init_cycle <= 3) begin
+            init_in_pipeline++;
+            unmarked_init_allowed = 1'b0;
+          end else begin
+            fail(test, $sformatf("init flit with no marker before it, %0d cycles after ctl_link_init",
+                                 cycle - link_init_cycle));
+          end
+        end
+        tx_marker_before = 1'b0;
+        tx_position = 1;
+      end
+    end else if (!resetting) begin
+      tx_position = (tx_position + 1) % BEATS_PER_FLIT;
+    end
   end
 
   // Register access
@@ -510,6 +561,8 @@ module icp_port_tb;
     note($sformatf("flits to the port %0d, from the port %0d, discarded %0d and %0d", u_xbar.delivered,
                    u_xbar.arrived, u_xbar.lost_rx, u_xbar.lost_tx));
     check(u_partner.loops_checked > 0, "no ack loop was measured");
+    note($sformatf("init flits: %0d behind a marker, %0d already in the transmitter at link start", init_after_marker,
+                   init_in_pipeline));
     note($sformatf("ctl_idle rose %0d times two cycles after a beat on xb_rx", idle_rises_at_bound));
   endtask
 
