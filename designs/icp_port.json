@@ -69,7 +69,8 @@
       "+test=reset_rx",
       "+test=reset_link",
       "+test=registers_and_stop",
-      "+test=resend_last_slot"
+      "+test=resend_last_slot",
+      "+test=replay_order"
     ],
     "timescale": "1ns/1ps"
   },

@@ -196,6 +196,11 @@ number *S*. Flits ``A+1`` to ``S-1`` are held in the replay buffer, 32 at most.
   acted on starts a replay from ``A+1``. The flit being sent is finished first.
   A replay sends a marker and then every held flit in order. A new request
   during a replay starts it again from the new ``A+1`` after the current flit.
+* A replay begins only once no flit can still arrive from the crossbar. The
+  request lowers ``xb_tx_ready``, and the replay's marker waits until every
+  flit that an earlier ``xb_tx_ready`` allowed has arrived on ``xb_tx`` and
+  has been sent. A flit that arrives on ``xb_tx`` is therefore always sent
+  ahead of a replay that begins after it, and never waits behind one.
 * While a replay runs, and while 32 flits are held, no new flit is taken from
   the crossbar.
 * When no data flit is waiting, an idle flit is sent, so that every flit slot

@@ -177,13 +177,24 @@ module icp_port_tb;
   bit idle_before = 1'b0;
   int idle_rises_at_bound = 0;
 
-  // Transmit framing on phy_tx_data
+  // Transmit order on phy_tx_data
   int tx_position = -1;
   bit tx_marker_before = 1'b0;
+  longint tx_marker_cycle = -1;
   longint link_init_cycle = -100;
   bit unmarked_init_allowed = 1'b0;
   int init_after_marker = 0;
   int init_in_pipeline = 0;
+  logic [7:0] tx_new_seq = 8'd0;
+  longint replay_marker_cycle = -1;
+  longint last_new_start = -100;
+  int replays_seen = 0;
+  longint replay_lead_least = -1;
+  int own_granted_ahead = 0;
+  bit last_was_resend = 1'b0;
+  logic [7:0] last_resend_seq = 8'd0;
+  longint xb_starts [$];
+  bit xb_sof_before = 1'b0;
 
   // Traffic sources
   bit partner_traffic = 1'b0;
@@ -346,18 +357,27 @@ module icp_port_tb;
     if (cycle > watchdog_cycles) fail(test, $sformatf("watchdog: no verdict after %0d cycles", watchdog_cycles));
   end
 
-  // Transmit framing: a marker ahead of every init flit but one already in the transmitter
+  // Transmit order: markers ahead of init flits, and crossbar flits ahead of a later replay
   always @(posedge lclk) begin
+    logic [2:0] kind;
     bit resetting;
     resetting = in_link_reset || lrst_n !== 1'b1;
 
-    // Start over on reset, and allow one unmarked init flit at each link start
+    // Note the crossbar flits that the port takes
+    if (xb_sof_before && ctl_link_up === 1'b1) xb_starts.push_back(cycle - 1);
+    xb_sof_before = (xb_tx_valid === 1'b1 && xb_tx_sof === 1'b1);
+
+    // Start over on reset; link start discards the waiting flits and restarts the numbers
     if (resetting) begin
       tx_position = -1;
+      xb_starts.delete();
+      tx_new_seq = 8'd0;
       unmarked_init_allowed = 1'b0;
     end else if (ctl_link_init === 1'b1) begin
       link_init_cycle = cycle;
       unmarked_init_allowed = 1'b1;
+      xb_starts.delete();
+      tx_new_seq = 8'd0;
     end
 
     // Find the first marker, then follow the flit boundaries
@@ -365,12 +385,15 @@ module icp_port_tb;
       if (phy_tx_data === marker_beat()) begin
         tx_position = 0;
         tx_marker_before = 1'b1;
+        tx_marker_cycle = cycle;
       end
     end else if (!resetting && tx_position == 0) begin
       if (phy_tx_data === marker_beat()) begin
         tx_marker_before = 1'b1;
+        tx_marker_cycle = cycle;
       end else begin
-        if (phy_tx_data[2:0] == FLIT_INIT) begin
+        kind = phy_tx_data[2:0];
+        if (kind == FLIT_INIT) begin
           if (tx_marker_before) begin
             init_after_marker++;
           end else if (unmarked_init_allowed && cycle - link_init_cycle >= 1 && cycle - link_init_cycle <= 3) begin
@@ -380,7 +403,36 @@ module icp_port_tb;
             fail(test, $sformatf("init flit with no marker before it, %0d cycles after ctl_link_init",
                                  cycle - link_init_cycle));
           end
+        end else if (kind == FLIT_DATA && monitoring) begin
+          if (phy_tx_data[15:8] == tx_new_seq) begin
+            // A new flit leaves ahead of any replay that starts after it came from the crossbar
+            tx_new_seq++;
+            if (xb_starts.size() == 0) begin
+              fail(test, $sformatf("new flit %0d sent with no flit taken from the crossbar", phy_tx_data[15:8]));
+            end else begin
+              last_new_start = xb_starts.pop_front();
+              if (replay_marker_cycle > last_new_start) begin
+                fail(test, $sformatf("flit from xb_tx in cycle %0d sent in cycle %0d, after the replay begun in cycle %0d",
+                                     last_new_start, cycle, replay_marker_cycle));
+              end
+            end
+          end else if (tx_marker_before && !(last_was_resend && phy_tx_data[15:8] == last_resend_seq + 8'd1)) begin
+            replay_marker_cycle = tx_marker_cycle;
+            replays_seen++;
+
+            // Count the flits of the port's own input granted to it shortly before the replay
+            foreach (u_xbar.own_grant_log[index]) begin
+              if (u_xbar.own_grant_log[index] < tx_marker_cycle && u_xbar.own_grant_log[index] >= tx_marker_cycle - 24) begin
+                own_granted_ahead++;
+              end
+            end
+            if (replay_lead_least < 0 || tx_marker_cycle - last_new_start < replay_lead_least) begin
+              replay_lead_least = tx_marker_cycle - last_new_start;
+            end
+          end
         end
+        last_was_resend = kind == FLIT_DATA && phy_tx_data[15:8] != tx_new_seq - 8'd1;
+        last_resend_seq = phy_tx_data[15:8];
         tx_marker_before = 1'b0;
         tx_position = 1;
       end
@@ -563,6 +615,12 @@ module icp_port_tb;
     check(u_partner.loops_checked > 0, "no ack loop was measured");
     note($sformatf("init flits: %0d behind a marker, %0d already in the transmitter at link start", init_after_marker,
                    init_in_pipeline));
+    if (replays_seen > 0) begin
+      note($sformatf("replays: %0d seen, the closest %0d cycles behind a crossbar flit that left ahead of it", replays_seen,
+                     replay_lead_least));
+      note($sformatf("flits of the port's own input granted to its output within 24 cycles before a replay: %0d",
+                     own_granted_ahead));
+    end
     note($sformatf("ctl_idle rose %0d times two cycles after a beat on xb_rx", idle_rises_at_bound));
   endtask
 
@@ -1346,6 +1404,56 @@ module icp_port_tb;
                                                       SLOTS_PER_LINK));
   endtask
 
+  // A lone crossbar flit is received bad by the partner, and a second one follows it from the
+  // crossbar at a later cycle each round. The partner's replay request reaches the port 66 to 80
+  // cycles after the first grant, so the rounds sweep the second flit's start across the last
+  // cycles that xb_tx_ready allows before the replay. The second flit must leave ahead of that
+  // replay or, if it was not allowed in time, after it.
+  task automatic run_replay_order();
+    localparam int FIRST_OFFSET = 56;
+    localparam int OFFSETS = 40;
+    localparam int PASSES = 3;
+    int replays_before;
+    note("replay_order: the replay of one crossbar flit meets a second flit, 40 offsets in 3 passes");
+    loop_share = 20;
+    reset_port();
+    wait_link_up(3000);
+
+    // A marker every third flit moves the port's flit boundaries against the partner's headers
+    csr_write(REG_CONFIG, 32'd3);
+    u_partner.set_dut_am_interval(3);
+    start_traffic(-1, 0);
+    replays_before = replays_seen;
+    for (int round = 0; round < PASSES * OFFSETS; round++) begin
+      int grants_before;
+      int waited;
+
+      // Send the first flit, which the partner takes with a bad CRC
+      wait_cycles(150 + round / OFFSETS);
+      u_partner.corrupt_received_data_flit(round % BEATS_PER_FLIT);
+      grants_before = u_xbar.grant_log.size();
+      generator_limit = generator_made + 1;
+      waited = 0;
+      while (u_xbar.grant_log.size() == grants_before) begin
+        @(posedge lclk);
+        waited++;
+        if (waited > 200) fail(test, "the first flit was never granted");
+      end
+
+      // Send the second one a round's offset after the first was granted
+      wait_cycles(FIRST_OFFSET + round % OFFSETS);
+      generator_limit = generator_made + 1;
+      if (round % OFFSETS == OFFSETS - 1) note($sformatf("pass %0d done, %0d replays", round / OFFSETS,
+                                                         replays_seen - replays_before));
+    end
+    wait_output_settled(2000);
+    note($sformatf("%0d replays for %0d bad flits, the closest %0d cycles behind a crossbar flit",
+                   replays_seen - replays_before, PASSES * OFFSETS, replay_lead_least));
+    check(replays_seen - replays_before == PASSES * OFFSETS, "not one replay for each bad flit");
+    check(own_granted_ahead > 0, "no flit of the port's own input was granted to its output just before a replay");
+    finish_run(4000);
+  endtask
+
   task automatic run_resend_last_slot();
     note("resend_last_slot: a resent flit straight behind the 15th, ahead of the 16th, which holds the last VC slot");
     u_partner.set_am_interval(8);
@@ -1397,6 +1505,7 @@ module icp_port_tb;
       "reset_link": run_reset_link();
       "registers_and_stop": run_registers_and_stop();
       "resend_last_slot": run_resend_last_slot();
+      "replay_order": run_replay_order();
       default: fail(test, "unknown test");
     endcase
 

@@ -85,6 +85,7 @@ module icp_port_xbar (
   longint last_start = -100;
   longint start_log [$];
   longint grant_log [$];
+  longint own_grant_log [$];
   icp_credit_counter credits = new();
   flit_t generated [$];
 
@@ -384,6 +385,7 @@ module icp_port_xbar (
         starts.push_back('{start: now + GRANT_TO_START, from_port: 1'b1, flit: '0, out_vc: port_out_vc});
         last_start = now + GRANT_TO_START;
         grant_log.push_back(now);
+        own_grant_log.push_back(now);
       end else begin
         last_sink = now;
       end
