@@ -1839,17 +1839,29 @@ module taormina_icp_tb;
     reg_write(REG_CREDIT + 16'h0004, CREDIT_FULL);
     wait_delivered(2000);
     check_credits_full(600);
-    run_shared_slots();
+    run_shared_slots(255);
+    run_shared_slots(1);
   endtask
 
   // Every port holds flits of VCs 0 and 2 behind a closed output, in slots that a VC 1
   // flit to the fabric has just freed, and another VC 1 flit passes them on its way out.
-  // Once the output opens, the two VCs of its one input take turns.
-  task automatic run_shared_slots();
+  // Once the output opens, the two VCs of its one input take turns. With an interval of 1
+  // every output holds off for a marker before each flit.
+  task automatic run_shared_slots(input int interval);
     localparam int HELD = 4;
     int input_of [8];
 
-    note("every output closed; each port holds flits of VCs 0 and 2 behind it");
+    note($sformatf("every output closed, a marker every %0d flits; each port holds flits of VCs 0 and 2 behind it",
+                   interval));
+    // Let the partners expect the shorter interval only once the flits sent under the old one have passed
+    for (int p = 0; p < 8; p++) begin
+      reg_write(port_reg(p, PORT_CONFIG), 32'(interval));
+    end
+    wait_lclk(40);
+    for (int p = 0; p < 8; p++) begin
+      am_interval_request[p] = interval;
+      dut_am_interval[p] = interval;
+    end
     for (int o = 0; o < 8; o++) begin
       reg_write(REG_CREDIT + 16'(o * 4), 32'h0000_1111);
     end
@@ -1887,9 +1899,7 @@ module taormina_icp_tb;
     wait_delivered(2000);
     record_arrivals = 1'b0;
 
-    // Check the turns while both VCs still have a flit waiting. A cycle in which the
-    // output holds off for a marker can cost the waiting VC one turn, so three grants
-    // in a row to one VC fail.
+    // Check the turns while both VCs still have a flit waiting
     for (int o = 0; o < 8; o++) begin
       int p;
       int left [2];
@@ -1920,12 +1930,19 @@ module taormina_icp_tb;
         last = which;
       end
       note($sformatf("output %0d from port %0d: VCs %s", o, p, order));
-      if (longest > 2) begin
+      if (longest > 1) begin
         fail($sformatf("output %0d: VC %0d of port %0d won %0d grants in a row while the other VC waited",
                        o, longest_vc, p, longest));
       end
     end
     check_credits_full(600);
+
+    // Restore the marker interval
+    for (int p = 0; p < 8; p++) begin
+      am_interval_request[p] = 255;
+      dut_am_interval[p] = 255;
+      reg_write(port_reg(p, PORT_CONFIG), 32'd255);
+    end
   endtask
 
   // Watchdog
