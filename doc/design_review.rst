@@ -81,8 +81,9 @@ of the passing run.
      - Each crossing resets as a unit, both interfaces stay not ready until
        both sides are out of reset, and a partial flit is discarded.
      - ``icp_port`` bench ``test=reset_rx`` and ``test=reset_link``, top bench
-       ``test=reset_rx``, ``test=reset_link`` and ``test=reset_fabric``
-     - passed at 8ca479a
+       ``test=reset_rx``, ``test=reset_link``, ``test=reset_fabric`` and
+       ``test=reset_fabric_phases``
+     - passed at 8ca479a; ``test=reset_fabric_phases`` passed at 0b6c74a
    * - 7
      - Enable flip-flops clocked at the gates' insertion delay are lclk
        registers about 200 ps ahead of the leaves, so the 100 ps skew target
@@ -101,9 +102,9 @@ of the passing run.
      - The least depth is 6, so ``RX_FIFO_DEPTH`` is 6 to 8. The pointers
        are Johnson counters of twice the depth, which change one bit per step
        at every depth.
-     - ``icp_port`` bench ``test=ppm_fast`` and ``test=ppm_slow`` at depths 6
-       and 8
-     - passed at depth 6 at 8ca479a
+     - ``icp_port`` bench ``test=ppm_fast`` and ``test=ppm_slow`` at depths 6,
+       7 and 8 (``make bench-depths``)
+     - passed at depth 6 at 8ca479a, and at depths 6, 7 and 8 at 0b6c74a
    * - 9
      - A depth of 6 with plain binary-to-Gray pointers changes three bits at
        the wrap, so the reader can decode a wrong count and lose the flit
@@ -111,8 +112,8 @@ of the passing run.
      - medium
      - A cyclic Gray code that changes one bit per step at every depth.
      - FIFO assertion in ``icp_port`` bench ``test=ppm_fast`` and
-       ``test=ppm_slow`` at depths 6 and 8
-     - passed at depth 6 at 8ca479a
+       ``test=ppm_slow`` at depths 6, 7 and 8 (``make bench-depths``)
+     - passed at depth 6 at 8ca479a, and at depths 6, 7 and 8 at 0b6c74a
    * - 10
      - One test clock on every clock port in shift makes every crossing a
        same-clock hold path with 150 to 300 ps of skew at FF, and hold repair
@@ -243,14 +244,23 @@ fixed.
        clock edge, the head pointer and the ready register can see it in
        different cycles, so for one cycle a grant can meet a reset head with
        ready still high.
-     - A registered flag of the reset seen on the read side would close the
-       window. Not changed.
-     - open, found by reading the RTL; no bench run reaches it
+     - Top bench ``test=reset_fabric_phases`` asserts ``frst_n`` at 64
+       phases of one fclk period under traffic. A registered flag of the
+       reset seen on the read side would close the window. The RTL is not
+       changed, because no run fails.
+     - open. The sweep passed at 0b6c74a, and it fails five times when the
+       injection path's reset handling is taken out. In zero-delay
+       simulation every register takes the reset on the same edge, so no
+       bench run can show the split itself
    * - The interface's rule that a granted flit's first beat comes before any
        later flit of its input is not checked while a replay runs on the
        output.
-     - none
-     - open, a bench gap
+     - ``icp_port`` bench ``test=replay_order`` grants flits of the port's
+       own input to its output just before replays (16 within 24 cycles).
+       Their beats on ``xb_rx`` are checked against the grant, and the
+       transmit order check of every run fails if one leaves after the
+       replay.
+     - passed at 0b6c74a
    * - ``xb_rx_req_port``, ``xb_rx_req_turn`` and ``xb_rx_credit`` have no
        reset and are unknown while their valid is low.
      - The allocator reads them only with valid, and the four-state check
@@ -258,8 +268,12 @@ fixed.
      - open, no functional effect seen
    * - ``RX_FIFO_DEPTH`` of 7 and 8 passed the partition bench only in a
        scratch build.
-     - none; the design is built at 6
-     - open, no make target runs the other depths
+     - ``make bench-depths`` runs every partition bench run at depths 6, 7
+       and 8. At depth 7 every run first failed on the FIFO's own depth
+       assertion, which allowed 6 and 8 only. The assertion now allows 6 to
+       8 (commit 5e2d8a1), because the Johnson-counter pointers change one
+       bit per step at any depth.
+     - passed at 0b6c74a, 36 of 36 runs
    * - With one VC slot free, a resent copy of a flit that arrived in the
        cycle its original was judged still matched the expected sequence
        number and took the last slot. The next flit, which held the last
@@ -273,26 +287,38 @@ fixed.
    * - The interface asks for a marker before every init flit, but a header
        that had not left the transmitter when link start began is sent as an
        init flit right after ``ctl_link_init``, with no marker before it.
-     - none
-     - open, the two rules of the interface disagree; no bench run checks a
-       marker ahead of init flits
+     - The interface states that one exception (*Taormina-ICP interface*,
+       "Alignment markers"). The ``icp_port`` bench checks every init flit
+       on ``phy_tx_data`` in every run.
+     - passed at 0b6c74a; ``test=reset_link`` and ``test=registers_and_stop``
+       send 1 and 10 such flits
    * - How soon ``ctl_idle`` may rise after the last beat on ``xb_rx`` is not
        specified, so a mutant that raises it one cycle early (partition
        control draw, ``rx_idle`` without ``read_data_valid``) survives.
-     - none
-     - open, a gap in the interface
+     - The interface gives the lag (*Taormina-ICP interface*, "Crossbar
+       timing"), and the ``icp_port`` bench checks it in every run. That
+       mutant, applied by hand, fails ``test=crc_one``, ``busy`` and
+       ``reset_rx``.
+     - passed at 0b6c74a
    * - The partition may start a replay one cycle before a granted flit
        reaches its transmit buffer, so that flit leaves after the replay.
        The link partner accepts both orders, and the interface does not say
        which is meant. Two mutants of the top's draw that change only that
        order survive.
-     - none
-     - open, a gap in the interface
+     - The interface says that a flit from the crossbar always leaves ahead
+       of a later replay (*Taormina-ICP interface*, "Transmitting"). The
+       ``icp_port`` bench checks it in every run, and ``test=replay_order``
+       sweeps a second flit across the last cycles before a replay.
+     - passed at 0b6c74a; the closest replay began 13 cycles after the last
+       crossbar flit, and the one-cycle case was not reached. The top bench
+       cannot see ``xb_tx``, so the two top mutants are not answered there
    * - The top bench's check that the VCs of one input take turns allows one
        lost turn, because a cycle held off for a marker can cost a waiting
        VC its turn in the allocator.
-     - none
-     - open, a weaker check than a strict alternation
+     - The check asks for strict alternation, and the shared-slot phase of
+       top bench ``test=partner_restart`` runs once with a marker every 255
+       flits and once with a marker before every flit.
+     - passed at 0b6c74a; no lost turn was seen in either pass
    * - Surviving mutants that change no port output: a high bit of the
        receive capture's lane error count (at most 48), the transmit
        buffer's ``reading`` input, which feeds a lag rule whose result does
