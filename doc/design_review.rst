@@ -299,7 +299,8 @@ fixed.
        timing"), and the ``icp_port`` bench checks it in every run. That
        mutant, applied by hand, fails ``test=crc_one``, ``busy`` and
        ``reset_rx``.
-     - passed at 0b6c74a
+     - passed at 0b6c74a; sign-off's mutant check of the partition now
+       catches it (``test=crc_one``), 28 of 30 and 19 of 20
    * - The partition may start a replay one cycle before a granted flit
        reaches its transmit buffer, so that flit leaves after the replay.
        The link partner accepts both orders, and the interface does not say
@@ -310,8 +311,11 @@ fixed.
        ``icp_port`` bench checks it in every run, and ``test=replay_order``
        sweeps a second flit across the last cycles before a replay.
      - passed at 0b6c74a; the closest replay began 13 cycles after the last
-       crossbar flit, and the one-cycle case was not reached. The top bench
-       cannot see ``xb_tx``, so the two top mutants are not answered there
+       crossbar flit. The top's two survivors of that kind (``ready_past[8]``
+       stuck at 0 and ``!in_valid`` stuck at 1 in the transmit buffer's
+       drained flag), applied by hand to the partition, fail
+       ``test=replay_order`` alone. In the top's own mutant check they still
+       survive, because the top bench cannot see ``xb_tx``
    * - The top bench's check that the VCs of one input take turns allows one
        lost turn, because a cycle held off for a marker can cost a waiting
        VC its turn in the allocator.
