@@ -141,7 +141,11 @@ header lane starts with 8'h0F, a header lane can match only after 5 or more bit
 errors. The transmitter sends a marker between two flits, never inside one:
 after every ``am_interval`` flits (port register CONFIG, 255 after reset, so at
 least one every 2,041 beats), before every init flit, and before the first
-flit of every replay.
+flit of every replay. The one exception is a flit whose header is already in
+the transmitter when link start begins. It is sent as an init flit (see "Link
+start") and may follow the flit before it with no marker between them. Its
+header is on ``phy_tx_data`` 1 to 3 cycles after the cycle of
+``ctl_link_init``, and there is at most one such flit for each link start.
 
 Receive framing
 ~~~~~~~~~~~~~~~
@@ -192,6 +196,11 @@ number *S*. Flits ``A+1`` to ``S-1`` are held in the replay buffer, 32 at most.
   acted on starts a replay from ``A+1``. The flit being sent is finished first.
   A replay sends a marker and then every held flit in order. A new request
   during a replay starts it again from the new ``A+1`` after the current flit.
+* A replay begins only once no flit can still arrive from the crossbar. The
+  request lowers ``xb_tx_ready``, and the replay's marker waits until every
+  flit that an earlier ``xb_tx_ready`` allowed has arrived on ``xb_tx`` and
+  has been sent. A flit that arrives on ``xb_tx`` is therefore always sent
+  ahead of a replay that begins after it, and never waits behind one.
 * While a replay runs, and while 32 flits are held, no new flit is taken from
   the crossbar.
 * When no data flit is waiting, an idle flit is sent, so that every flit slot
@@ -478,6 +487,13 @@ begun are discarded and counted in LOST.
 Two inputs that ask for one output in one cycle are served in round-robin
 order over inputs 0 to 8, and the VCs of one input in round-robin order. A
 grant needs ``xb_tx_ready`` and a credit for the output VC.
+
+``ctl_idle`` is registered, and it follows the crossbar paths with a fixed
+lag. After a beat on ``xb_rx_data`` in cycle *c*, ``ctl_idle`` is 0 in cycles
+*c* and *c+1*, and it can rise in cycle *c+2* at the earliest. After a beat on
+``xb_tx_data`` in cycle *c*, it is 0 in cycle *c+2*. A flit that arrives on
+``xb_tx`` at an idle partition can still find ``ctl_idle`` at 1 in cycles *c*
+and *c+1*.
 
 Register bus
 ~~~~~~~~~~~~
