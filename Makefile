@@ -8,6 +8,7 @@ include model/model.mk
 include scripts/bumps.mk
 include scripts/flat.mk
 include scripts/power.mk
+include scripts/handoff.mk
 .DEFAULT_GOAL := all
 
 # Sources
