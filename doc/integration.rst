@@ -5,7 +5,7 @@ Taormina-ICP is delivered as one hardened block, ``taormina_icp``, that holds
 eight copies of one hardened partition, ``icp_port``, placed as ``u_port0`` to
 ``u_port7``. You place the block as a strip between the SerDes PHY column on
 its south side and the matrix-engine array on its north side. Its outline was
-fixed at RTL freeze: the block is 1,506.114 um by 212.490 um and each
+fixed at RTL freeze. The block is 1,506.114 um by 212.490 um and each
 partition 149.742 um by 102.330 um (run 11). The ports and registers are
 specified in *Taormina-ICP interface*, and the structure and its budgets in
 *Taormina-ICP specification*.
@@ -90,7 +90,7 @@ its whole width. The block's supply pins are the straps of its M9 mesh.
 other layer, or when the partition's abstract uses metal above M6.
 
 The static drop limit of 2% per rail is shared between the levels, because
-their drops add: 0.5% inside a partition and 1.5% at the top. It is judged at
+their drops add. A partition has 0.5% and the top 1.5%. It is judged at
 SS and 0.63 V, with each of the 56 SRAMs drawing 3 mW (4.8 mA). Sign-off takes
 a partition's current at the middle of each of its supply pin straps, so the
 top's figure below is read at the worst partition pin.
@@ -302,16 +302,16 @@ Resets
      - what it resets
    * - ``lrst_n``
      - lclk
-     - the link layer, crossbar, credits, sequencer and control registers;
-       every crossing is held not ready
+     - the link layer, crossbar, credits, sequencer and control registers,
+       and holds every crossing not ready
    * - ``frst_n``
      - fclk
      - the AHB-Lite subordinate (it is also HRESETn) and the fclk sides of
        the fabric FIFOs
    * - ``phyN_rx_rst_n``
      - rxclk of port N
-     - the port's capture, deskew and receive FIFO; the receiver then hunts
-       for markers
+     - the port's capture, deskew and receive FIFO, after which the receiver
+       hunts for markers
 
 Every reset is active low and asserted asynchronously. Its release is
 synchronized inside the block, in each domain that uses it, and most
@@ -421,9 +421,9 @@ That view is read at every corner, with 10% of derate where the cells get 5%.
 The following rest on it and are estimates:
 
 * setup and hold at the SRAM pins, at both levels and in both modes, and the
-  arcs of the hand-off timing views whose paths pass through an SRAM;
-* the clock arrival at the SRAMs in the clock reports;
-* the block's power, and the drained and gated power ratio.
+  arcs of the hand-off timing views whose paths pass through an SRAM
+* the clock arrival at the SRAMs in the clock reports
+* the block's power, and the drained and gated power ratio
 
 The drop analysis does not use the view. It assumes 3 mW for each SRAM. Once
 characterized memories replace the fakerams, both levels need their timing,
@@ -436,13 +436,13 @@ The block is not signed off. The status of each level, and the figures that
 are still missed, stand in the README and the run records, and the closing
 run is recorded in run NN. The following were not checked at any level:
 
-* the static drop with the chip's own bump map, which is assumed above;
-* timing of the block in the chip, with your clock arrival and parasitics;
+* the static drop with the chip's own bump map, which is assumed above
+* timing of the block in the chip, with your clock arrival and parasitics
 * antennas, which sign-off reported as not applicable at both levels in
-  run 10;
-* the fast parasitics: the kit's extraction rules hold one RC corner, so the
-  SS and FF views and SPEF files come from one extraction;
-* any SRAM figure beyond its typical view.
+  run 10
+* parasitics at a fast RC corner, because the kit's extraction rules hold one
+  corner, so the SS and FF views and both SPEF files come from one extraction
+* any SRAM figure beyond its typical view
 
 Hand-off views
 --------------
@@ -470,8 +470,8 @@ constraints checks refusing faulty copies of the views.
      - the top's with the eight partitions merged
    * - abstract
      - ``icp_port.lef``, ``taormina_icp.lef``
-     - every layer that a level uses is blocked over its outline; pins and
-       supply pins checked against the sides and layers above
+     - every layer that a level uses is blocked over its outline, and the
+       pins and supply pins are checked against the sides and layers above
    * - timing views
      - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
      - SS, TT and FF, each written with one corner loaded, from the layout
@@ -486,11 +486,11 @@ constraints checks refusing faulty copies of the views.
    * - constraints
      - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
      - written after the clock tree from the routed level, with propagated
-       clocks and every value as a number; checked to source no file and to
-       read no variable or installed path
+       clocks and every value as a number, and checked to source no file and
+       to read no variable or installed path
    * - clock arrival reports
      - ``LEVEL_clock_slow.txt``, ``LEVEL_clock_fast.txt``
-     - from ``make clock-report-port`` and ``make clock-report-top``; the
-       top's gives every regional gate and partition pin, lclk insertion and
-       skew over every lclk register, the spread of the eight partition pins,
-       and rxclk and fclk insertion and skew
+     - copied from ``make clock-report-port`` and ``make clock-report-top``.
+       The top's gives every regional gate and partition pin, lclk insertion
+       and skew over every lclk register, the spread of the eight partition
+       pins, and rxclk and fclk insertion and skew.
