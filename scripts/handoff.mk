@@ -56,9 +56,11 @@ endef
 define handoff_level
 
 # Routed database, DEF, GDS and netlist as the ECO left them
-# The top's GDS already holds the partitions, merged when the ECO streamed it out.
+# The top's GDS already holds the partitions, merged when the ECO streamed it out. A GDS older than the DEF
+# is left from an earlier ECO whose stream-out did not run, so it is refused.
 $(HANDOFF)/$(1).odb $(HANDOFF)/$(1).def $(HANDOFF)/$(1).gds $(HANDOFF)/$(1).v &: $(2)/final.def $(2)/final.gds
 	@mkdir -p $(HANDOFF)
+	@test ! $(2)/final.gds -ot $(2)/final.def || { echo "HANDOFF FAIL: $(2)/final.gds is older than final.def"; exit 1; }
 	cp $(2)/final.odb $(HANDOFF)/$(1).odb
 	cp $(2)/final.def $(HANDOFF)/$(1).def
 	cp $(2)/final.gds $(HANDOFF)/$(1).gds
