@@ -23,6 +23,7 @@ HANDOFF_INPUTS = $(HANDOFF_PORT_ECO)/final.gds $(HANDOFF_TOP_ECO)/final.gds \
 HANDOFF_THREADS = 2
 HANDOFF_JOBS = 2
 HANDOFF_LEVELS = icp_port taormina_icp
+KLAYOUT ?= klayout
 HANDOFF_VIEWS = $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(level), \
   .odb .def .gds .v .lef _slow.lib _typ.lib _fast.lib _slow.spef _fast.spef .func.sdc .shift.sdc \
   _clock_slow.txt _clock_fast.txt))
@@ -51,14 +52,16 @@ define handoff_session
 endef
 
 # Views of one level
-# $(1) level, $(2) its ECO folder, $(3) the folder of its clock reports, $(4) the partition's abstract, for the top
+# $(1) level, $(2) its ECO folder, $(3) the folder of its clock reports, and for the top $(4) the partition's
+# abstract and $(5) the partition and its number of copies, which the GDS must hold merged
 # Every view is written from the copy of the database in the hand-off folder, so that all of them match it.
 define handoff_level
 
 # Routed database, DEF, GDS and netlist as the ECO left them
 # The top's GDS already holds the partitions, merged when the ECO streamed it out. A GDS older than the DEF
 # is left from an earlier ECO whose stream-out did not run, so it is refused.
-$(HANDOFF)/$(1).odb $(HANDOFF)/$(1).def $(HANDOFF)/$(1).gds $(HANDOFF)/$(1).v &: $(2)/final.def $(2)/final.gds
+$(HANDOFF)/$(1).odb $(HANDOFF)/$(1).def $(HANDOFF)/$(1).gds $(HANDOFF)/$(1).v &: $(2)/final.def $(2)/final.gds \
+  scripts/check_merged_gds.py
 	@mkdir -p $(HANDOFF)
 	@test ! $(2)/final.gds -ot $(2)/final.def || { echo "HANDOFF FAIL: $(2)/final.gds is older than final.def"; exit 1; }
 	cp $(2)/final.odb $(HANDOFF)/$(1).odb
@@ -66,6 +69,8 @@ $(HANDOFF)/$(1).odb $(HANDOFF)/$(1).def $(HANDOFF)/$(1).gds $(HANDOFF)/$(1).v &:
 	cp $(2)/final.gds $(HANDOFF)/$(1).gds
 	cp $(2)/final.v $(HANDOFF)/$(1).v
 	$$(call handoff_written,$(HANDOFF)/$(1).odb $(HANDOFF)/$(1).def $(HANDOFF)/$(1).gds $(HANDOFF)/$(1).v)
+	$(if $(5),$(KLAYOUT) -zz -r scripts/check_merged_gds.py -rd gds=$(HANDOFF)/$(1).gds -rd top=$(1) \
+	  -rd partition=$(word 1,$(5)) -rd copies=$(word 2,$(5)) || { rm -f $(HANDOFF)/$(1).gds; exit 1; })
 
 # Parasitics
 # The kit's extraction rules hold one corner, so the fast file is the slow one's extraction.
@@ -111,8 +116,8 @@ $(HANDOFF)/$(1)_clock_%.txt: $(3)/clock_%.txt
 	$$(call handoff_written,$$@)
 endef
 
-$(eval $(call handoff_level,icp_port,$(HANDOFF_PORT_ECO),$(HANDOFF_PORT_CLOCKS),))
-$(eval $(call handoff_level,taormina_icp,$(HANDOFF_TOP_ECO),$(HANDOFF_TOP_CLOCKS),$(HANDOFF)/icp_port.lef))
+$(eval $(call handoff_level,icp_port,$(HANDOFF_PORT_ECO),$(HANDOFF_PORT_CLOCKS),,))
+$(eval $(call handoff_level,taormina_icp,$(HANDOFF_TOP_ECO),$(HANDOFF_TOP_CLOCKS),$(HANDOFF)/icp_port.lef,icp_port 8))
 
 # Every view, then a list of them with the seconds that each session took
 # The levels' ECOs and clock reports are made first, one at a time, and the views two at a time.
@@ -121,7 +126,7 @@ handoff: $(HANDOFF_INPUTS)
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j$(HANDOFF_JOBS) $(HANDOFF_VIEWS)
 	$(call handoff_written,$(HANDOFF_VIEWS))
 	@echo "Handoff views in $(HANDOFF)"
-	@ls -l $(HANDOFF_VIEWS) | awk '{ printf "  %-64s %14d\n", $$NF, $$5 }'
+	@ls -l $(HANDOFF_VIEWS) | awk '{ count = split($$NF, parts, "/"); printf "  %-32s %14d\n", parts[count], $$5 }'
 	@test ! -s $(HANDOFF_WORK)/seconds.txt || { echo "Seconds a session"; awk '{ printf "  %-40s %6d\n", $$1, $$2 }' $(HANDOFF_WORK)/seconds.txt; }
 	@echo "HANDOFF PASS"
 
@@ -134,7 +139,8 @@ endef
 
 HANDOFF_FAULTS = $(HANDOFF_WORK)/faults
 check-faults-handoff: $(HANDOFF)/icp_port.lef $(HANDOFF)/icp_port.def $(HANDOFF)/taormina_icp.lef $(HANDOFF)/taormina_icp.def \
-  $(HANDOFF)/icp_port.func.sdc $(HANDOFF_WORK)/icp_port.flow.sdc scripts/check_abstract.tcl scripts/check_constraints.tcl
+  $(HANDOFF)/taormina_icp.gds $(HANDOFF)/icp_port.func.sdc $(HANDOFF_WORK)/icp_port.flow.sdc scripts/check_abstract.tcl \
+  scripts/check_constraints.tcl scripts/check_merged_gds.py
 	@rm -rf $(HANDOFF_FAULTS) && mkdir -p $(HANDOFF_FAULTS)
 	@echo "Fault 1: the partition's VDD pin moved up to M7"
 	@sed '/^  PIN VDD$$/,/^  END VDD$$/s/LAYER M6 ;/LAYER M7 ;/' $(HANDOFF)/icp_port.lef > $(HANDOFF_FAULTS)/supply.lef
@@ -168,4 +174,11 @@ check-faults-handoff: $(HANDOFF)/icp_port.lef $(HANDOFF)/icp_port.def $(HANDOFF)
 	@echo "Fault 7: the timing views' constraints with their drivers"
 	$(call handoff_refused,tclsh scripts/check_constraints.tcl $(HANDOFF_WORK)/icp_port.flow.sdc no_drivers,\
 	  $(HANDOFF_FAULTS)/drivers.log,sets a driving cell)
+	@echo "Fault 8: the top's GDS with an empty partition cell, as streamed without the partition's GDS"
+	@printf 'import pya\nlayout = pya.Layout()\nlayout.read(source)\nlayout.cell("icp_port").clear()\nlayout.write(target)\n' \
+	  > $(HANDOFF_FAULTS)/unmerge.py
+	@$(KLAYOUT) -zz -r $(HANDOFF_FAULTS)/unmerge.py -rd source=$(HANDOFF)/taormina_icp.gds -rd target=$(HANDOFF_FAULTS)/unmerged.gds
+	$(call handoff_refused,$(KLAYOUT) -zz -r scripts/check_merged_gds.py -rd gds=$(HANDOFF_FAULTS)/unmerged.gds \
+	  -rd top=taormina_icp -rd partition=icp_port -rd copies=8,$(HANDOFF_FAULTS)/unmerged.log,cell icp_port in .* is empty)
+	@rm -f $(HANDOFF_FAULTS)/unmerged.gds
 	@echo "Every fault refused"
