@@ -452,8 +452,8 @@ database of each level after its ECO, and builds the ECOs and clock reports
 first if they are missing. Each view is written in a layout tool session of
 its own on two threads, two sessions at a time, and the target fails if any
 view is missing or empty. In the table, LEVEL stands for ``icp_port`` or
-``taormina_icp``. ``make check-faults-handoff`` shows the abstract and
-constraints checks refusing faulty copies of the views.
+``taormina_icp``. ``make check-faults-handoff`` shows the abstract, constraints
+and GDS checks refusing faulty copies of the views.
 
 .. list-table::
    :header-rows: 1
@@ -467,7 +467,8 @@ constraints checks refusing faulty copies of the views.
      - the ECO's final database, and the same layout as DEF
    * - GDS
      - ``icp_port.gds``, ``taormina_icp.gds``
-     - the top's with the eight partitions merged
+     - the top's with the eight partitions merged, checked to place eight
+       copies of a partition cell that holds the partition's layout
    * - abstract
      - ``icp_port.lef``, ``taormina_icp.lef``
      - every layer that a level uses is blocked over its outline, and the
