@@ -26,7 +26,7 @@ PORT_RESULTS = $(PORT)/flow/results/asap7/icp_port/base
 TOP = $(BUILD)/taormina_icp
 TOP_RESULTS = $(TOP)/flow/results/asap7/taormina_icp/base
 
-.PHONY: all ci ci-checks ci-sources synth-port floorplan-port place-port views-port final-views-port cts-port grt-port \
+.PHONY: all ci ci-port ci-checks ci-sources-port ci-sources-top synth-port floorplan-port place-port views-port final-views-port cts-port grt-port \
         route-port final-port eco-port check-port check-port-rotated check-port-supply-layer \
         check-placed-faults equiv-port equiv-placed-port early-port synth-top floorplan-top place-top check-top \
         early-top band-top clock-report-port cts-top grt-top route-top final-top eco-top clock-report-top \
@@ -351,32 +351,48 @@ band-top: $(TOP)/placed.odb flow/scripts/band_wire.tcl
 # scripts measure what it does not, on the final netlists and layouts. Run it with make -k to see every miss.
 FINAL_CHECKS = CHECK_PORT_NETLIST=$(PORT)/eco/final.v CHECK_TOP_NETLIST=$(TOP_ECO)/final.v \
   CHECK_PORT_DEF=$(PORT)/eco/final.def CHECK_TOP_DEF=$(TOP_ECO)/final.def
-signoff: signoff-port signoff-top signoff-scripts
+# The partition's sign-off runs beside the top's layout, and the top's beside the project's checks, at fixed
+# thread counts that fill 14 cores. The top's run reads the partition's, so it starts after it.
+SIGNOFF_JOBS = $(THREADS)
+SCRIPT_THREADS = $(THREADS)
+signoff:
+	$(MAKE) eco-port
+	$(MAKE) -j 2 signoff-port eco-top SIGNOFF_JOBS=6
+	$(MAKE) -j 2 -k signoff-top signoff-scripts SIGNOFF_JOBS=11 SCRIPT_THREADS=3
 
 signoff-port: eco-port
-	signoff run signoff/icp_port.toml -j $(THREADS) --record
+	signoff run signoff/icp_port.toml -j $(SIGNOFF_JOBS) --record
 
 signoff-top: eco-top $(PORT_FINAL_VIEWS) bump-sources
-	signoff run signoff/taormina_icp.toml -j $(THREADS) --record
+	signoff run signoff/taormina_icp.toml -j $(SIGNOFF_JOBS) --record
 
 signoff-scripts: eco-port eco-top
-	$(MAKE) -k $(FINAL_CHECKS) clock-report-port clock-report-top check-port check-port-supply-layer check-top check-scan-port check-scan-top check-xprop check-slvt check-faults flat-timing check-faults-flat \
-	  check-power-ratio check-faults-power
+	$(MAKE) -k $(FINAL_CHECKS) THREADS=$(SCRIPT_THREADS) clock-report-port clock-report-top check-port \
+	  check-port-supply-layer check-top check-scan-port check-scan-top check-xprop check-slvt check-faults flat-timing \
+	  check-faults-flat check-power-ratio check-faults-power
 
 # Continuous integration
 # Sources and benches at both levels, then the partition through placement with its proof and checks, then
 # the top's synthesized netlist against its constraints.
+# The top's sources take about half of the time, so they run beside the rest, which runs in order.
 # CI stops at the partition's placement, so the top is built against the placed partition's views
+CI_TOP_THREADS = 6
 ci:
-	$(MAKE) ci-checks TOP_PORT_VIEWS=$(PORT)/views
+	$(MAKE) -j 2 ci-sources-top ci-port
 	@echo "CI PASS"
 
-ci-checks: ci-sources place-port check-port equiv-placed-port early-port check-xprop check-scan-port early-top
+ci-port:
+	$(MAKE) -j 1 ci-checks TOP_PORT_VIEWS=$(PORT)/views
 
-ci-sources:
+ci-checks: ci-sources-port place-port check-port equiv-placed-port early-port check-xprop check-scan-port early-top
+
+ci-sources-port:
 	mkdir -p $(BUILD)
 	signoff run signoff/icp_port.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_icp_port -j $(THREADS)
-	signoff run signoff/taormina_icp.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_taormina_icp -j $(THREADS)
+
+ci-sources-top:
+	mkdir -p $(BUILD)
+	signoff run signoff/taormina_icp.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_taormina_icp -j $(CI_TOP_THREADS)
 
 clean:
 	rm -rf $(PORT) $(TOP) $(STAMPS)
