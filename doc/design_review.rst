@@ -6,8 +6,11 @@ plan alone, by working concrete cases through it. Each row below is a fault
 that was shown with such a case, together with the change made to the design
 and the bench run or flow run that covers it. Rows 1 to 14 come from the first
 review and rows 15 to 20 from a second review of the plan. Row 21 records a
-limit that is not a fault. Faults and gaps found later, by the benches, the
-layout runs or by reading the RTL, are listed after the table.
+limit that is not a fault. Rows 22 to 25 come from a review of the change that
+put the partition's supply pins on M7 straps (run 11), which read the plan,
+the change, both grids and that run's record. Faults and gaps found later, by
+the benches, the layout runs or by reading the RTL, are listed after the
+table.
 
 Bench runs are named by level and test (``icp_port`` bench or top bench, and
 ``test=NAME``). A row stays open until its run has passed, and then gives the commit
@@ -216,6 +219,55 @@ of the passing run.
      - None. Line rate is measured on transit traffic between link ports.
      - top bench ``test=workload``
      - passed at 8ca479a
+   * - 22
+     - The partition's abstract blocks every layer that it uses over its
+       whole outline. With M7 straps inside it, the top loses M7 over the
+       eight partitions, about 122,600 um2 or 38% of the block, against the
+       split of partitions to M6 and the top to M7. The top's global-route
+       overflow rose from 91 (run 10) to 2,881 (run 11).
+     - high
+     - A partition keeps all its metal, supply straps and pins included, at
+       M6 and below. The top's M7 straps cross each partition and join its
+       M6 pins at every crossing.
+     - the partition's sign-off ``routing`` check with its supply held to M6,
+       the floorplan check's supply layers, and the top's global-route
+       overflow by layer and place with and without M7 over the partitions
+     - passed in run 12: the partition's supply stays on M1 to M6 (floorplan check) and routes with no marker. On one placed top, the global router read a total overflow of 96 with M7 open over the partitions and 479 with it closed, most of it in the band at the center's edges
+   * - 23
+     - The same metal reads differently by level. With M6 pins the top's drop
+       at a partition pin was 16.0 mV and the partition's own 2.9 mV (2.70%
+       of 0.7 V together). With M7 pins the partition's own drop rose to
+       4.2 mV (0.60%, over its 0.5%), because the M6 to M7 vias moved into
+       its share, and the top's fell only in a model.
+     - high
+     - With M6 pins the top's grid carries each pin's lumped current through
+       the crossings nearest its middle. The partition's M6 pin straps stand
+       at 2.7 um (37 a rail) and the top's via arrays over them have 21 cuts,
+       sized from sign-off's own analysis. The sum per rail of the top's drop
+       at the worst partition pin and the partition's own worst drop is
+       reported against 2%.
+     - sign-off ``ir`` at both levels, and the sum per rail in the closing
+       run's record
+     - partition passed in run 12 (0.430% VDD, 0.397% VSS). Top open: 1.87% and then 1.76% on VDD with 0.288 um pins; the closing run gives the figure with 0.544 um pins and the sum per rail
+   * - 24
+     - The top's drop figures after the change came from a model of the
+       macros alone, checked against sign-off at one point on VDD only, and
+       that model put VSS below VDD where sign-off had VSS above.
+     - medium
+     - Design decisions on the drop rest on sign-off's ``ir`` run. A figure
+       from any other analysis is marked as an estimate and names the
+       analysis that made it.
+     - the top's whole sign-off on the grid that is kept
+     - every drop figure of run 12 is sign-off's ir run, except one estimate that is marked so
+   * - 25
+     - The drop was judged at TT and 0.7 V, while the targets stand at SS and
+       0.63 V. At 0.63 V each 3 mW SRAM draws 4.8 mA instead of 4.3 mA, and
+       the share is of the smaller supply, so points beside SRAMs read about
+       a fifth higher.
+     - medium
+     - The drop is judged at SS and 0.63 V at both levels.
+     - sign-off ``ir`` at SS at both levels
+     - passed in run 12: both levels' limits judge the drop at SS (``power.corner``)
 
 Findings during implementation
 ------------------------------
