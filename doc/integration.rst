@@ -84,8 +84,8 @@ be analysed again with it.
 Supply pins and static drop
 ---------------------------
 
-The partition's supply pins are its M6 straps, 0.288 um wide, which run across
-its whole width. The block's supply pins are the straps of its M9 mesh.
+The partition's supply pins are its M6 straps, 0.544 um wide at a 2.7 um
+pitch, which run across its whole width. The block's supply pins are the straps of its M9 mesh.
 ``make handoff`` fails when a written abstract has its VDD or VSS pins on any
 other layer, or when the partition's abstract uses metal above M6.
 

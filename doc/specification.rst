@@ -556,8 +556,8 @@ replaced by its measured power once the top bench workload has run.
      - grid
      - share of the drop
    * - ``icp_port``
-     - M1 and M2 rails, M5 and M6 straps at 2.7 um, M5 straps across the
-       macros, supply pins on the M6 straps
+     - M1 and M2 rails, M5 straps (0.12 um) and M6 straps (0.544 um) at
+       2.7 um, M5 straps across the macros, supply pins on the M6 straps
      - 0.5%
    * - ``taormina_icp``
      - M5, M6 and M7 straps at 2.7 um (M7 over the partitions too, joined to
@@ -577,8 +577,10 @@ drop analysis takes a partition's current at the middle of each of its supply
 pins, so that current reaches the top's grid through the few crossings next to
 that point. With 19 M6 pin straps of a rail at 5.4 um, each took 5.4 mA and
 the partitions' pins dropped 2.3% (run 10). The partition's M6 straps stand at
-2.7 um, which gives 37 pins a rail, and the top's via arrays at the crossings
-over a partition keep their cuts at the 80 nm pitch in both directions.
+2.7 um, which gives 37 pins a rail, and are 0.544 um wide, the layer's widest,
+so that the strap from the middle to the nearest crossing has little
+resistance. The top's via arrays at the crossings over a partition keep their
+cuts at the 80 nm pitch in both directions, 42 cuts each (run 12).
 
 Deadlock freedom
 ----------------
