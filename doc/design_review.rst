@@ -375,6 +375,20 @@ fixed.
        top bench ``test=partner_restart`` runs once with a marker every 255
        flits and once with a marker before every flit.
      - passed at 0b6c74a; no lost turn was seen in either pass
+   * - Each setup round of the top's placement repair could put another
+       buffer ahead of the last one at a weak driver instead of sizing it.
+       About 7,300 buffers drove only another repair buffer within 5 um,
+       and a chain of them at the allocator's grant register missed setup by
+       11.5 ps after routing (run 11).
+     - The placement hook takes out such stacked buffers after the repair
+       rounds and sizes the drivers again. Repeaters spaced along a wire
+       stay.
+     - fixed at 63f2811; the top's ECO meets setup in run 12
+   * - Where one of the top's M7 straps stood 60 nm from ``u_port4``, the
+       channel's M6 strap and its via to that M7 strap broke the M6 spacing
+       to the partition's obstruction (38 router markers).
+     - A hook after the grid takes off such vias and cuts the strap back.
+     - fixed at 176f99c; the top routes with no marker in run 12
    * - Surviving mutants that change no port output: a high bit of the
        receive capture's lane error count (at most 48), the transmit
        buffer's ``reading`` input, which feeds a lag rule whose result does
