@@ -36,9 +36,10 @@ endef
 # Layout stages with the flow's makefile and the router's binary
 # $(1) level, then the flow's targets and variables
 # Scan flops stay free in layout, so that repair can size them once they have replaced the flops.
+# The flow's goals of one call run in order, also under make -j, since each reads the one before.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* DHLx* DLLx*
 define layout
-	$(MAKE) -f $(FLOW_HOME)/Makefile --no-print-directory \
+	$(MAKE) -j 1 -f $(FLOW_HOME)/Makefile --no-print-directory \
 	  DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath $(BUILD)/$(1)/flow) \
 	  ICP_ROOT=$(abspath .) ICP_BUILD=$(abspath $(BUILD)/$(1)) \
 	  OPENROAD_EXE=$(shell command -v $(LAYPNR)) NUM_CORES=$(THREADS) \
