@@ -69,6 +69,27 @@ proc instance_on {net pin} {
   return $name
 }
 
+# Instance whose SI pin a net reaches, through the buffers and inverters of the scan path
+# The search goes breadth first, since a flop's output also feeds its functional loads.
+proc scan_load {net} {
+  global text
+  set nets [list $net]
+  for {set step 0} {$step < 20 && [llength $nets]} {incr step} {
+    set next {}
+    foreach net $nets {
+      if {[regexp "\\.SI\\s*\\(\\s*[quote $net]\\s*\\)" $text]} {
+        return [instance_on $net SI]
+      }
+      set pattern "(?:^|\n)\\s*(?:BUF|INV|HB)\\S*\\s+\\\\?(\\S+)\\s*\\(\[^;\]*\\.A\\s*\\(\\s*[quote $net]\\s*\\)"
+      foreach {match name} [regexp -all -inline $pattern $text] {
+        lappend next [pin $name Y]
+      }
+    }
+    set nets $next
+  }
+  fail "no SI pin within 20 buffers or inverters of net $net"
+}
+
 # First or last flop of a chain from the trace's table
 proc chain_flop {table chain which} {
   set handle [open $table]
@@ -106,7 +127,7 @@ switch $fault {
     lassign $options table chain
     set first [chain_flop $table $chain first]
     set head [pin $first SI]
-    set second [instance_on [pin $first QN] SI]
+    set second [scan_load [pin $first QN]]
     connect $second SI $head
     connect $first SI [pin $first QN]
     puts "Fault: SI of $first and $second swapped"
