@@ -159,7 +159,7 @@ of the passing run.
        checked once both levels are analysed.
      - IR analysis of the partition at its own load, sign-off IR check of
        both levels
-     - partition passed in runs 5 and 10 (0.43%). Top missed in run 10: 2.29% on VDD and 2.45% on VSS at the partitions' pins once sign-off counted each partition at the 72 mW of its own run; the top's own cells read 1.28%, as in run 9, whose sign-off had counted no partition power. Run 8 had read 1.59% on VDD at the fabric FIFO memories, before their M5 straps were widened and doubled. With the partition's pins on M7 straps (run 11), a drop model of the top reads 5.9 mV at the partitions, and the partition's own drop rises to 0.60% against its 0.5%. Open
+     - partition passed in runs 5 and 10 (0.43%). Top missed in run 10: 2.29% on VDD and 2.45% on VSS at the partitions' pins once sign-off counted each partition at the 72 mW of its own run; the top's own cells read 1.28%, as in run 9, whose sign-off had counted no partition power. Run 8 had read 1.59% on VDD at the fabric FIFO memories, before their M5 straps were widened and doubled. Run 11 put the partition's pins on M7 straps, which the plan's split of layers does not allow (row 22). Run 12 (commit 1cabc53), at SS: the partition 0.430% on VDD and 0.397% on VSS, the top 1.37% and 1.48% at the partitions and 1.58% on VDD at the fabric FIFO memories. Open for the top's share at those memories
    * - 15
      - Traffic round a torus ring with no rule that changes VC. The ring's
        buffers wait on each other in a circle and deadlock.
@@ -248,7 +248,11 @@ of the passing run.
        reported against 2%.
      - sign-off ``ir`` at both levels, and the sum per rail in the closing
        run's record
-     - partition passed in run 12 (0.430% VDD, 0.397% VSS). Top open: 1.87% and then 1.76% on VDD with 0.288 um pins; the closing run gives the figure with 0.544 um pins and the sum per rail
+     - passed at the partitions in run 12 (commit 1cabc53): the top's drop at
+       the worst partition pin is 1.37% on VDD and 1.48% on VSS, the
+       partition's own 0.430% and 0.397%, and the sums 1.80% and 1.88%
+       against 2%. The top's share is still missed on VDD at the fabric FIFO
+       memories (1.58%), listed in ``signoff/pending``
    * - 24
      - The top's drop figures after the change came from a model of the
        macros alone, checked against sign-off at one point on VDD only, and
@@ -258,7 +262,8 @@ of the passing run.
        from any other analysis is marked as an estimate and names the
        analysis that made it.
      - the top's whole sign-off on the grid that is kept
-     - every drop figure of run 12 is sign-off's ir run, except one estimate that is marked so
+     - passed in run 12: every drop figure in its record is sign-off's
+       ``ir`` run, except one estimate that is marked so
    * - 25
      - The drop was judged at TT and 0.7 V, while the targets stand at SS and
        0.63 V. At 0.63 V each 3 mW SRAM draws 4.8 mA instead of 4.3 mA, and

@@ -95,7 +95,7 @@ SS and 0.63 V, with each of the 56 SRAMs drawing 3 mW (4.8 mA). Sign-off takes
 a partition's current at the middle of each of its supply pin straps, so the
 top's figure below is read at the worst partition pin.
 
-.. list-table:: Static drop, SS, 0.63 V
+.. list-table:: Static drop at SS, 0.63 V, at the worst partition pin (run 12)
    :header-rows: 1
 
    * - rail
@@ -104,15 +104,20 @@ top's figure below is read at the worst partition pin.
      - sum
      - limit
    * - VDD
-     - see run NN
-     - see run NN
-     - see run NN
+     - 2.71 mV (0.430%)
+     - 8.62 mV (1.37%, ``u_port3``)
+     - 11.33 mV (1.80%)
      - 2% (12.6 mV)
    * - VSS
-     - see run NN
-     - see run NN
-     - see run NN
+     - 2.50 mV (0.397%)
+     - 9.35 mV (1.48%, ``u_port6``)
+     - 11.85 mV (1.88%)
      - 2% (12.6 mV)
+
+The top's worst VDD point is not at a partition but at the fabric FIFO
+memories on the north edge, 37 um beyond the last VDD bump row of the assumed
+array: 9.96 mV (1.58%) at ``u_ingress.u_ram.g_bank[2]``, over the top's share.
+With a bump row nearer the north edge your own analysis may read less there.
 
 Clocks
 ------
@@ -156,39 +161,39 @@ beside its capture registers, and fclk enters the center from the north edge.
      - run
    * - lclk insertion
      - 600
-     - 538.2
-     - 331.6
-     - runs 9 and 10
+     - 525.0
+     - 335.5
+     - run 12
    * - lclk skew
      - 100
-     - 52.4
-     - 50.6
-     - runs 9 and 10
+     - 51.5
+     - 75.0
+     - run 12
    * - spread of the eight partition ``lclk`` pins
      - 30
-     - 3.3
-     - 2.8
-     - runs 9 and 10
+     - 6.0
+     - 5.0
+     - run 12
    * - rxclk insertion
      - 350
-     - 186.8
-     - 102.9
-     - runs 9 and 10
+     - 199.6
+     - 107.1
+     - run 12
    * - rxclk skew
      - 80
-     - 5.9
-     - 6.5
-     - runs 9 and 10
+     - 5.7
+     - 5.5
+     - run 12
    * - fclk insertion
      - 350
-     - 160.7
-     - 90.3
-     - runs 9 and 10
+     - 163.3
+     - 89.8
+     - run 12
    * - fclk skew
      - 80
-     - 5.6
-     - 9.8
-     - runs 9 and 10
+     - 9.9
+     - 6.8
+     - run 12
 
 The clock arrival reports among the hand-off views give these figures for the
 delivered layout, with the arrival at the clock and output pins of every
@@ -365,21 +370,22 @@ must treat each clock as its own capture domain.
    * - ``4N`` to ``4N+2``
      - ``lclk`` in ``u_portN``
      - ``scan_in`` and ``scan_out`` over ``u_portN``
-     - see run NN
+     - 1,586 flops each
    * - ``4N+3``
      - ``rxclkN`` in ``u_portN``
      - ``scan_in`` and ``scan_out`` over ``u_portN``
-     - see run NN
+     - 2,176 flops
    * - 32 and 33
      - ``lclk`` in the top
      - ``scan_in`` and ``scan_out`` over the center
-     - see run NN
+     - 3,481 flops each
    * - 34
      - ``fclk`` in the top
      - ``scan_in`` and ``scan_out`` over the center
-     - see run NN
+     - 664 flops
 
-A shift through every chain of both final netlists passed in runs 8 to 10
+A shift through every chain of both final netlists passed in runs 8 to 10 and
+12
 (``make check-scan-port`` and ``make check-scan-top``).
 
 Drain, reload and restart
@@ -434,12 +440,12 @@ What is not signed off
 
 The block is not signed off. The status of each level, and the figures that
 are still missed, stand in the README and the run records, and the closing
-run is recorded in run NN. The following were not checked at any level:
+run is recorded in run 12. The following were not checked at any level:
 
 * the static drop with the chip's own bump map, which is assumed above
 * timing of the block in the chip, with your clock arrival and parasitics
 * antennas, which sign-off reported as not applicable at both levels in
-  run 10
+  run 12, because the kit has no antenna rules
 * parasitics at a fast RC corner, because the kit's extraction rules hold one
   corner, so the SS and FF views and both SPEF files come from one extraction
 * any SRAM figure beyond its typical view
