@@ -185,3 +185,47 @@ area in um2. A dash means that the stage was not reached.
      - 0
      - 316,327
      - r11_vc_slot_fix_and_partition_supply_pins
+   * - 12 A
+     - taormina_icp
+     - d794bbe
+     - ECO, stopped on a setup miss and 38 router markers
+     - -11.1
+     - -11.1
+     - +5.23
+     - 48 edges, 52 tracks
+     - 38
+     - 316,327
+     - r12_layer_split_drop_and_closing_run
+   * - 12 C
+     - taormina_icp
+     - 176f99c
+     - ECO, GDS
+     - +67.5
+     - 0
+     - +3.13
+     - 1,292 edges, 1,323 tracks
+     - 0
+     - 316,327
+     - r12_layer_split_drop_and_closing_run
+   * - 12
+     - icp_port
+     - 1cabc53
+     - closing run, whole sign-off
+     - +4.78 (sign-off)
+     - 0
+     - +0.67 (sign-off)
+     - 6
+     - 0
+     - 14,783
+     - r12_layer_split_drop_and_closing_run
+   * - 12
+     - taormina_icp
+     - 1cabc53
+     - closing run, whole sign-off (open on its drop share)
+     - +66.6 (sign-off)
+     - 0
+     - +7.8 (sign-off)
+     - 115 edges, 117 tracks
+     - 0
+     - 316,327
+     - r12_layer_split_drop_and_closing_run
