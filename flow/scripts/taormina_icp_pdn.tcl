@@ -37,13 +37,26 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells icp_port -o
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 # Memories: M5 straps across their M4 supply pins
-# Each fabric FIFO memory draws about 9 mW within its 8.4 um width, north of the last VDD bump row. On the top
-# of run 8 sign-off read 11.1 mV (1.59%) at one of them. Three 0.12 um straps of a rail across each memory gave
-# its current two-cut vias alone, from the M4 pins to M5 and from M5 to M6: a grid analysis loaded with that
-# run's instance power read 1.67% so, 1.40% with the straps at half the pitch and 1.31% with them 0.312 um wide
-# as well, where the cells along the north edge, not the memories, then drop most.
-define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram7_2048x39 fakeregfile_64x64} \
+# The route table memories keep the straps of run 9: three 0.312 um straps of a rail at 1.35 um.
+define_pdn_grid -name route_memories -voltage_domains CORE -macro -cells fakeram7_2048x39 \
   -orient {R0 MY} -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid memories -layer M5 -width 0.312 -spacing 0.072 -pitch 1.35 -offset 0.4
-add_pdn_connect -grid memories -layers {M4 M5}
-add_pdn_connect -grid memories -layers {M5 M6}
+add_pdn_stripe -grid route_memories -layer M5 -width 0.312 -spacing 0.072 -pitch 1.35 -offset 0.4
+add_pdn_connect -grid route_memories -layers {M4 M5}
+add_pdn_connect -grid route_memories -layers {M5 M6}
+
+# Fabric FIFO memories: wide M5 straps, one over the middle of the pins, and M6 at twice the core's density
+# Each of the six draws 8.9 mW at SS (14.2 mA) on the north edge, 8 to 36 um north of the last VDD bump row.
+# Sign-off takes a macro's current at the middle of each M4 supply pin, and with the straps of run 9 that
+# point lay 0.7 um of a 0.096 um pin away from the nearest VDD strap: sign-off read 9.96 mV (1.58%) at one of
+# them in run 12, 1.6 mV more than the cells beside it. A VDD strap over the middle of the pins, straps
+# 0.6 um wide (ten cuts to M4 and to M6 where 0.312 um gave five), and M6 straps at 1.35 um over the memory
+# (twice the cuts from M5 up to M7) each took a part of it: sign-off's drop model on run 12's layout, with
+# only this grid rebuilt (an estimate), read 9.23 mV with the straps moved alone, 8.75 mV with them wide as
+# well, and 8.16 mV with the M6 straps too, where a partition pin (8.62 mV) is again the top's worst point.
+define_pdn_grid -name fifo_memories -voltage_domains CORE -macro -cells fakeregfile_64x64 \
+  -orient {R0 MY} -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid fifo_memories -layer M5 -width 0.6 -spacing 0.072 -pitch 1.344 -offset 0.82
+add_pdn_stripe -grid fifo_memories -layer M6 -width 0.288 -spacing 0.096 -pitch 1.35 -offset 0.435
+add_pdn_connect -grid fifo_memories -layers {M4 M5}
+add_pdn_connect -grid fifo_memories -layers {M5 M6}
+add_pdn_connect -grid fifo_memories -layers {M6 M7} -cut_pitch {0.34 0.08}
