@@ -353,21 +353,24 @@ FINAL_CHECKS = CHECK_PORT_NETLIST=$(PORT)/eco/final.v CHECK_TOP_NETLIST=$(TOP_EC
   CHECK_PORT_DEF=$(PORT)/eco/final.def CHECK_TOP_DEF=$(TOP_ECO)/final.def
 # The partition's sign-off runs beside the top's layout, and the top's beside the project's checks, at fixed
 # thread counts that fill 14 cores. The top's run reads the partition's, so it starts after it.
-# Each level is judged once, with the release bars, so nothing may stand open in signoff/pending; make
-# SIGNOFF_BARS= judges a work in progress, whose open items are listed there.
 SIGNOFF_JOBS = $(THREADS)
 SCRIPT_THREADS = $(THREADS)
-SIGNOFF_BARS = --release
 signoff:
 	$(MAKE) eco-port
 	$(MAKE) -j 2 signoff-port eco-top SIGNOFF_JOBS=6
 	$(MAKE) -j 2 -k signoff-top signoff-scripts SIGNOFF_JOBS=11 SCRIPT_THREADS=3
 
 signoff-port: eco-port
-	signoff run signoff/icp_port.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_BARS) --record
+	signoff run signoff/icp_port.toml -j $(SIGNOFF_JOBS) --record
 
 signoff-top: eco-top $(PORT_FINAL_VIEWS) bump-sources
-	signoff run signoff/taormina_icp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_BARS) --record
+	signoff run signoff/taormina_icp.toml -j $(SIGNOFF_JOBS) --record
+
+# Release bars on the same databases, after make signoff has recorded their figures
+# Nothing may stand open in signoff/pending. Each run keeps its own folder beside the recorded one.
+release-signoff:
+	signoff run signoff/icp_port.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/signoff/icp_port_release
+	signoff run signoff/taormina_icp.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/signoff/taormina_icp_release
 
 signoff-scripts: eco-port eco-top
 	$(MAKE) -k $(FINAL_CHECKS) THREADS=$(SCRIPT_THREADS) clock-report-port clock-report-top check-port \
