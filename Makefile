@@ -9,6 +9,7 @@ include scripts/bumps.mk
 include scripts/flat.mk
 include scripts/power.mk
 include scripts/handoff.mk
+include scripts/eco1.mk
 .DEFAULT_GOAL := all
 
 # Sources

@@ -1,0 +1,730 @@
+--- a/tb/icp_ref_pkg.sv
++++ b/tb/icp_ref_pkg.sv
+@@ -17,6 +17,19 @@
+   localparam int MARKER_LANE_QUORUM = 3;
+   localparam int FABRIC_DIRECTION = 8;
+ 
++  // Reset timing at the top's ports. Falls count rising fclk edges from a reset's assertion until
++  // the port is not ready; the rest count rising fclk edges from the release.
++  localparam int FAB_IN_READY_FALL = 2;
++  localparam int FAB_OUT_VALID_FALL_FABRIC = 2;
++  localparam int FAB_OUT_VALID_FALL_LINK = 4;
++  localparam int FAB_IN_READY_RISE = 10;
++  localparam int FAB_OUT_RESUME = 8;
++  localparam int AHB_FIRST_TRANSFER = 20;
++
++  // lclk cycles from frst_n's assertion in which the injection path finishes a flit that it was
++  // reading, before the ingress FIFO takes flits again
++  localparam int INJECT_FINISH_LCLK = 16;
++
+   typedef logic [191:0] beat_t;
+   typedef logic [7:0][191:0] flit_t;
+   typedef logic [47:0] lane_t;
+--- a/tb/icp_ahb_master.sv
++++ b/tb/icp_ahb_master.sv
+@@ -22,6 +22,7 @@
+ 
+   int unsigned hangs = 0;
+   int unsigned longest_wait = 0;
++  int unsigned completed = 0;
+ 
+   logic        req_write [4] = '{default: 0};
+   logic [15:0] req_addr [4] = '{default: 0};
+@@ -87,6 +88,7 @@
+           rsp_rdata[data_index] = hrdata;
+           rsp_error[data_index] = hresp;
+           rsp_done[data_index] = 1'b1;
++          completed++;
+         end
+         data_index = address_index;
+         #0.1;
+--- a/tb/taormina_icp_tb.sv
++++ b/tb/taormina_icp_tb.sv
+@@ -238,6 +238,11 @@
+   realtime         lclk_rise = 0.0;
+   realtime         fclk_rise = 0.0;
+ 
++  // Planted reset split, made by a companion module that only the run reset_split_fault compiles
++  bit              split_enable [string];
++  int              split_plants [string];
++  int              split_reached [string];
++
+   always @(posedge lclk) begin
+     lcycle++;
+     lclk_rise = $realtime;
+@@ -552,24 +557,133 @@
+     end
+   end
+ 
+-  // Neither fabric interface may be ready while a side is in reset
++  // Neither fabric interface may be ready once a reset of a side has reached it. The value seen at
++  // an edge is the one after the edge before, so reset_cycles - 1 edges have passed.
+   int reset_cycles = 0;
++  int longest_in_fall = 0;
++  int longest_out_fall = 0;
+   always @(posedge fclk) begin
++    int out_fall;
+     if (!frst_n || !lrst_n) begin
+       reset_cycles++;
+     end else begin
+       reset_cycles = 0;
+     end
+-    if (reset_cycles > 4) begin
+-      if (fab_in_ready) begin
++    out_fall = frst_n ? icp_ref_pkg::FAB_OUT_VALID_FALL_LINK : icp_ref_pkg::FAB_OUT_VALID_FALL_FABRIC;
++    if (reset_cycles > 0 && fab_in_ready) begin
++      longest_in_fall = reset_cycles > longest_in_fall ? reset_cycles : longest_in_fall;
++      if (reset_cycles > icp_ref_pkg::FAB_IN_READY_FALL) begin
+         fail("fab_in_ready is 1 while a side of the ingress FIFO is in reset");
+       end
+-      if (fab_out_valid) begin
++    end
++    if (reset_cycles > 0 && fab_out_valid) begin
++      longest_out_fall = reset_cycles > longest_out_fall ? reset_cycles : longest_out_fall;
++      if (reset_cycles > out_fall) begin
+         fail("fab_out_valid is 1 while a side of the egress FIFO is in reset");
+       end
+     end
+   end
+ 
++  // Edges from a release until fab_in_ready is 1 again, in the runs that reset one domain alone.
++  // After frst_n the bound counts from no earlier than the injection path can have finished a flit
++  // that it was reading at the assertion.
++  bit      reset_timing_check = 0;
++  realtime fabric_reset_at = 0.0;
++  realtime bound_from = 0.0;
++  string   released = "";
++  int      rise_edges = -1;
++  int      bound_edges = 0;
++  int      longest_rise [string];
++  int      resume_edges = -1;
++  int      longest_resume = -1;
++  longint  longest_first_read = -1;
++
++  always @(negedge frst_n) begin
++    fabric_reset_at = $realtime;
++  end
++
++  always @(posedge frst_n) begin
++    if (lrst_n) begin
++      released = "frst_n";
++      bound_from = $realtime;
++      if (fabric_reset_at + icp_ref_pkg::INJECT_FINISH_LCLK * 0.903 > bound_from) begin
++        bound_from = fabric_reset_at + icp_ref_pkg::INJECT_FINISH_LCLK * 0.903;
++      end
++      rise_edges = 0;
++      bound_edges = 0;
++    end
++  end
++
++  // After lrst_n alone, a flit cut on fab_out is finished from the egress FIFO
++  always @(posedge lrst_n) begin
++    if (frst_n) begin
++      released = "lrst_n";
++      bound_from = $realtime;
++      rise_edges = 0;
++      bound_edges = 0;
++      resume_edges = (u_sink.beat > 0) ? 0 : -1;
++    end
++  end
++
++  always @(posedge fclk) begin
++    if (rise_edges >= 0) begin
++      if (fab_in_ready) begin
++        if (!longest_rise.exists(released) || rise_edges > longest_rise[released]) begin
++          longest_rise[released] = rise_edges;
++        end
++        rise_edges = -1;
++      end else if (bound_edges >= icp_ref_pkg::FAB_IN_READY_RISE) begin
++        if (reset_timing_check) begin
++          fail($sformatf("fab_in_ready still 0 %0d fclk edges after %s was released", rise_edges, released));
++        end
++        rise_edges = -1;
++      end else begin
++        rise_edges++;
++        if ($realtime > bound_from) begin
++          bound_edges++;
++        end
++      end
++    end
++    if (resume_edges >= 0) begin
++      if (fab_out_valid) begin
++        longest_resume = resume_edges > longest_resume ? resume_edges : longest_resume;
++        resume_edges = -1;
++      end else if (resume_edges >= icp_ref_pkg::FAB_OUT_RESUME) begin
++        if (reset_timing_check) begin
++          fail($sformatf("a flit cut by lrst_n not resumed on fab_out %0d fclk edges after the release",
++                         resume_edges));
++        end
++        resume_edges = -1;
++      end else begin
++        resume_edges++;
++      end
++    end
++  end
++
++  function automatic string figure(input longint value);
++    return value < 0 ? "none" : $sformatf("%0d", value);
++  endfunction
++
++  // Read ID in the first cycle after a release; the read must end within the bound
++  task automatic first_cycle_read(input string after);
++    logic [31:0] data;
++    bit error;
++    int unsigned hangs;
++    longint unsigned start;
++    start = fcycle;
++    hangs = u_ahb.hangs;
++    u_ahb.read(REG_ID, data, error);
++    if (error || data != ID_VALUE || u_ahb.hangs != hangs) begin
++      fail($sformatf("ID read in the first cycle after %s: 0x%08h, error %0d", after, data, error));
++    end
++    if (fcycle - start > icp_ref_pkg::AHB_FIRST_TRANSFER) begin
++      fail($sformatf("ID read in the first cycle after %s took %0d fclk cycles", after, fcycle - start));
++    end
++    if (longint'(fcycle - start) > longest_first_read) begin
++      longest_first_read = longint'(fcycle - start);
++    end
++  endtask
++
+   // Link partners, one a port; recovered clocks 400 ppm fast or slow on
+   // some, and lanes up to 3 beats apart on ports 2 and 6
+   int  ppm [8] = '{400, -400, 0, 200, -200, 400, -400, 0};
+@@ -801,6 +915,15 @@
+     end
+     note($sformatf("%0d flits checked, %0d lost in resets, longest AHB wait %0d cycles",
+                    board.checked, board.lost, u_ahb.longest_wait));
++    if (reset_timing_check) begin
++      note($sformatf("reset timing in fclk edges: fab_in_ready 0 after %0d and fab_out_valid 0 after %0d of an assertion",
++                     longest_in_fall, longest_out_fall));
++      note($sformatf("reset timing in fclk edges: fab_in_ready 1 again %s after lrst_n and %s after frst_n, a cut flit resumed %s after lrst_n",
++                     figure(longest_rise.exists("lrst_n") ? longest_rise["lrst_n"] : -1),
++                     figure(longest_rise.exists("frst_n") ? longest_rise["frst_n"] : -1), figure(longest_resume)));
++      note($sformatf("reset timing: a read offered in the first cycle after a release ended after %s fclk cycles",
++                     figure(longest_first_read)));
++    end
+     note($sformatf("longest ack loops (cycles): %0.1f %0.1f %0.1f %0.1f %0.1f %0.1f %0.1f %0.1f",
+                    partner_ack_loop[0],
+                    partner_ack_loop[1], partner_ack_loop[2], partner_ack_loop[3],
+@@ -1098,8 +1221,6 @@
+   // One reset alone under full load, and a transfer in the first cycle after it
+   task automatic run_reset(input string which);
+     logic [31:0] data;
+-    bit error;
+-    int unsigned hangs;
+     permutation_on();
+     eject_on[1] = 1'b1;
+     eject_on[6] = 1'b1;
+@@ -1130,11 +1251,7 @@
+       #0.13;
+       lrst_n = 1'b1;
+       note("lrst_n released, read ID at once");
+-      hangs = u_ahb.hangs;
+-      u_ahb.read(REG_ID, data, error);
+-      if (error || data != ID_VALUE || u_ahb.hangs != hangs) begin
+-        fail($sformatf("ID read after lrst_n: 0x%08h, error %0d", data, error));
+-      end
++      first_cycle_read("lrst_n");
+       wait_links_up(8'hFF, 3000);
+       reg_check(REG_STATE, ST_RUN, 32'h7, "STATE after lrst_n");
+       reg_check(REG_PORT_MAP, 32'h7654_3210, 32'hFFFF_FFFF, "PORT_MAP after lrst_n");
+@@ -1155,11 +1272,7 @@
+       #0.13;
+       frst_n = 1'b1;
+       note("frst_n released, read ID at once");
+-      hangs = u_ahb.hangs;
+-      u_ahb.read(REG_ID, data, error);
+-      if (error || data != ID_VALUE || u_ahb.hangs != hangs) begin
+-        fail($sformatf("ID read after frst_n: 0x%08h, error %0d", data, error));
+-      end
++      first_cycle_read("frst_n");
+       reg_check(REG_IRQ_ENABLE, 32'h2, 32'h7, "IRQ_ENABLE, an lclk register, after frst_n");
+ 
+       // Inject to port 1 alone and reset at a later phase of the flit stream each time, so that
+@@ -1296,9 +1409,6 @@
+   task automatic run_reset_fabric_phases();
+     localparam int STEPS = 64;
+     localparam real FCLK_NS = 0.952;
+-    logic [31:0] data;
+-    bit error;
+-    int unsigned hangs;
+     int unsigned lost_then;
+     real earliest;
+     real latest;
+@@ -1356,11 +1466,7 @@
+     end
+ 
+     // A transfer in the first cycle after the last release
+-    hangs = u_ahb.hangs;
+-    u_ahb.read(REG_ID, data, error);
+-    if (error || data != ID_VALUE || u_ahb.hangs != hangs) begin
+-      fail($sformatf("ID read after frst_n: 0x%08h, error %0d", data, error));
+-    end
++    first_cycle_read("frst_n");
+ 
+     // Traffic goes on after the sweep, and every credit comes back
+     u_source.idle_percent = 10;
+@@ -1375,6 +1481,228 @@
+                    lost_then, u_source.abandoned_flits, u_sink.partial_flits));
+   endtask
+ 
++  // Planted fault: each reset alone under traffic, while the companion module makes named groups of
++  // registers take the reset one clock cycle after the rest of their domain. Each part plants its
++  // own places and reports its failures, so that a failure can be traced to its place.
++  function automatic void plant_split(input string first = "", input string second = "");
++    split_enable.delete();
++    if (first != "") begin
++      split_enable[first] = 1'b1;
++      note($sformatf("planted fault %s on", first));
++    end
++    if (second != "") begin
++      split_enable[second] = 1'b1;
++      note($sformatf("planted fault %s on", second));
++    end
++  endfunction
++
++  function automatic void part_done(input string name, input int unsigned at_start);
++    note($sformatf("part %s: %0d failures", name, failures + board.errors - at_start));
++  endfunction
++
++  // Receive reset of port 5 at each beat position of a flit, each released onto traffic
++  task automatic split_rx();
++    logic [31:0] data;
++    for (int step = 0; step < 8; step++) begin
++      longint unsigned start;
++      wait_lclk(150 + 13 * step);
++      start = lcycle;
++      do begin
++        port_counter(5, PORT_STATUS, data);
++      end while ((data & 32'h21) != 32'h01 && lcycle - start < 2000);
++      if ((data & 32'h21) != 32'h01) begin
++        fail($sformatf("port 5 STATUS 0x%08h, not locked before step %0d", data, step));
++      end
++      for (int edge_count = 0; edge_count < 200; edge_count++) begin
++        @(posedge rxclk[5]);
++        if (gen_link[5].u_partner.data_beats_on_pins % 8 == step) begin
++          break;
++        end
++      end
++      #(0.217 + 0.08 * step);
++      rx_rst_n[5] = 1'b0;
++      repeat (6) @(posedge rxclk[5]);
++      #0.13;
++      rx_rst_n[5] = 1'b1;
++
++      // Relock on a marker soon, so that the next step meets a locked receiver
++      wait_lclk(30);
++      gen_link[5].u_partner.insert_marker();
++    end
++    wait_lclk(1000);
++  endtask
++
++  // Fabric reset at phases across one fclk period, each at another beat of the injection stream
++  task automatic split_fabric(input int first, input int steps, input int total);
++    localparam real FCLK_NS = 0.952;
++    for (int step = first; step < first + steps; step++) begin
++      longint unsigned start;
++      wait_lclk(60 + step % 7);
++      start = fcycle;
++      do begin
++        @(posedge fclk);
++      end while (u_source.beat != step % 8 && fcycle - start < 400);
++      #(FCLK_NS * (real'(step % total) + 0.5) / total);
++      board.allow_loss(FLOW_EJECT, FLOW_EJECT + 7);
++      board.allow_loss(FLOW_INJECT, 65535);
++      fabric_loss_until = u_source.cycle + 1;
++      frst_n = 1'b0;
++      repeat (6) @(posedge fclk);
++      #0.13;
++      frst_n = 1'b1;
++    end
++  endtask
++
++  // Link clock reset under ejection and injection traffic, with an AHB-Lite read waiting across it
++  // or offered in the first cycle after it. A read that waits across it follows an odd number of
++  // answers since the last reset, so that the fclk side's last acknowledgement is 1, and the last
++  // answer is PORT_MAP, which a stale answer would return.
++  task automatic split_link(input int steps, input bit waiting, inout int unsigned answers_at);
++    logic [31:0] data;
++    bit error;
++    for (int step = 0; step < steps; step++) begin
++      permutation_on();
++      eject_on[1] = 1'b1;
++      eject_on[6] = 1'b1;
++      inject_on = 1'b1;
++      wait_lclk(400);
++      reg_check(REG_PORT_MAP, 32'h7654_3210, 32'hFFFF_FFFF, "PORT_MAP before lrst_n");
++      if ((u_ahb.completed - answers_at) % 2 == 0) begin
++        reg_check(REG_PORT_MAP, 32'h7654_3210, 32'hFFFF_FFFF, "PORT_MAP before lrst_n");
++      end
++      all_traffic_off();
++      inject_on = 1'b1;
++      wait_source_mid_flit();
++      fork
++        begin
++          if (waiting) begin
++            u_ahb.read(REG_ID, data, error);
++          end
++        end
++        begin
++          if (waiting) begin
++            do begin
++              @(posedge fclk);
++            end while (ahb_hreadyout);
++            repeat (2 + step % 3) @(posedge fclk);
++          end
++          #(0.11 * step + 0.217);
++
++          // The fabric input may still take a beat at the second fclk edge, where the reset can
++          // reach its ready register one cycle late, and that beat's flit is lost too
++          board.allow_loss();
++          fabric_loss_until = u_source.cycle + 2;
++          if (u_source.backlog() > 0) begin
++            lossy_flow = flit_flow(u_source.pending[0]);
++            lossy_number = flit_number(u_source.pending[0]);
++          end
++          lrst_n = 1'b0;
++          wait_lclk(20);
++          @(posedge fclk);
++          #0.13;
++          lrst_n = 1'b1;
++          answers_at = u_ahb.completed;
++        end
++      join
++      if (waiting) begin
++        if (error || data != ID_VALUE) begin
++          fail($sformatf("ID read waiting across lrst_n: 0x%08h, error %0d", data, error));
++        end
++      end else begin
++        first_cycle_read("lrst_n");
++      end
++      wait_links_up(8'hFF, 3000);
++      board.allow_loss(0, FLOW_INJECT - 1);
++    end
++  endtask
++
++  task automatic run_reset_split();
++    string places [6] = '{"rx_flags", "eject_ready", "ingress_ready", "fabric_in_ready", "ahb_sent",
++                          "fabric_out_beat"};
++    int unsigned at_start;
++    int unsigned answers_at;
++    logic [31:0] data;
++    bit error;
++
++    permutation_on();
++    eject_on[1] = 1'b1;
++    eject_on[6] = 1'b1;
++    injection_on();
++    u_source.idle_percent = 10;
++    u_sink.stall_percent = 10;
++    note("full load");
++    wait_lclk(600);
++
++    at_start = failures + board.errors;
++    note("part rx: phy5_rx_rst_n alone, 8 times in the middle of a flit");
++    plant_split("rx_flags");
++    split_rx();
++    part_done("rx", at_start);
++
++    // Injection to port 1, the fabric and port 2; ejection from ports 1 and 6
++    route_write('h0C1, {24'h0, 4'd1, 4'd1});
++    inject_dests = '{'h0C1, 'h006, 'h005};
++    u_source.idle_percent = 0;
++    at_start = failures + board.errors;
++    note("part fabric_eject: frst_n alone at 16 phases");
++    plant_split("eject_ready");
++    split_fabric(0, 16, 16);
++    wait_lclk(600);
++    part_done("fabric_eject", at_start);
++
++    at_start = failures + board.errors;
++    note("part fabric_ingress: frst_n alone at 32 phases");
++    plant_split("ingress_ready", "eject_ready");
++    split_fabric(0, 32, 32);
++    first_cycle_read("frst_n");
++    u_source.idle_percent = 10;
++    wait_lclk(1000);
++    part_done("fabric_ingress", at_start);
++
++    answers_at = u_ahb.completed - 1;
++    at_start = failures + board.errors;
++    note("part link_fabric_in: lrst_n alone, twice, a read in the first cycle after each");
++    plant_split("fabric_in_ready");
++    split_link(2, 1'b0, answers_at);
++    part_done("link_fabric_in", at_start);
++
++    at_start = failures + board.errors;
++    note("part link_ahb: lrst_n alone, 4 times, a read waiting across each");
++    plant_split("ahb_sent", "fabric_in_ready");
++    split_link(4, 1'b1, answers_at);
++    part_done("link_ahb", at_start);
++
++    at_start = failures + board.errors;
++    note("part link_fabric_out: lrst_n alone, 4 times, a read in the first cycle after each");
++    plant_split("fabric_out_beat", "fabric_in_ready");
++    split_link(4, 1'b0, answers_at);
++    permutation_on();
++    eject_on[1] = 1'b1;
++    eject_on[6] = 1'b1;
++    wait_lclk(1000);
++    part_done("link_fabric_out", at_start);
++    plant_split();
++
++    note("stop the traffic");
++    all_traffic_off();
++    stop_injection(400);
++    wait_delivered(5000);
++    check_credits_full(600);
++
++    // Every place must have been planted, and have met registers that the split changes
++    foreach (places[p]) begin
++      int plants;
++      int reached;
++      plants = split_plants.exists(places[p]) ? split_plants[places[p]] : 0;
++      reached = split_reached.exists(places[p]) ? split_reached[places[p]] : 0;
++      note($sformatf("planted fault %s: %0d plants, %0d changed the registers", places[p], plants, reached));
++      if (reached == 0) begin
++        fail($sformatf("planted fault %s never changed its registers; the run needs tb/icp_reset_split.sv",
++                       places[p]));
++      end
++    end
++  endtask
++
+   // A single flit from a partner to a quiet output
+   task automatic send_one(input int from, input int direction, input logic [1:0] vc);
+     transit_direction[from] = direction;
+@@ -1970,6 +2298,8 @@
+     $timeformat(-9, 1, " ns", 0);
+     note("start");
+     start_up();
++    reset_timing_check = test == "reset_link" || test == "reset_fabric" || test == "reset_rx"
++                         || test == "reset_fabric_phases" || test == "reset_split_fault";
+     case (test)
+       "workload": run_workload();
+       "sleep": run_sleep();
+@@ -1983,6 +2313,7 @@
+       "secded": run_secded();
+       "busy_output": run_busy_output();
+       "partner_restart": run_partner_restart();
++      "reset_split_fault": run_reset_split();
+       default: fail($sformatf("unknown test %s", test));
+     endcase
+     finish_run();
+--- /dev/null
++++ b/tb/icp_reset_split.sv
+@@ -0,0 +1,215 @@
++// Planted reset split for the top-level testbench
++`timescale 1ns/1ps
++module icp_reset_split;
++
++  // Fault planted on purpose. A reset that asserts at once reaches the registers of its domain at
++  // different times, so near a clock edge some of them take it at that edge and the rest one cycle
++  // later, which zero-delay simulation never does. At each place that the run reset_split_fault
++  // turns on, the named registers are forced at the first edge to the value that they would have
++  // taken without the reset, and released after it. This file stays out of the bench's file list,
++  // because it reaches inside the design.
++
++  localparam realtime SETTLE = 0.001;
++  localparam realtime HOLD = 0.05;
++
++  // Places that the run turns on
++  function automatic bit enabled(input string place);
++    return taormina_icp_tb.split_enable.exists(place);
++  endfunction
++
++  // Count and report one planted split
++  function automatic void planted(input string place, input bit reached, input string text);
++    taormina_icp_tb.split_plants[place]++;
++    if (reached) begin
++      taormina_icp_tb.split_reached[place]++;
++    end
++    $display("[%0t] planted fault %s%s: %s", $time, place, reached ? "" : " (no effect here)", text);
++  endfunction
++
++  // Late ingress ready registers on frst_n
++  always @(negedge taormina_icp_tb.dut.u_ingress.read_unit_n) begin
++    if (enabled("ingress_ready") && taormina_icp_tb.frst_n === 1'b0 && taormina_icp_tb.lrst_n === 1'b1) begin
++      logic back;
++      logic seen;
++      int head;
++      @(posedge taormina_icp_tb.dut.center_clk);
++      back = taormina_icp_tb.dut.u_ingress.read_hold ? taormina_icp_tb.dut.u_ingress.read_back : 1'b1;
++      seen = taormina_icp_tb.dut.u_ingress.u_write_back_sync.meta;
++      head = int'(taormina_icp_tb.dut.u_ingress.read_flit[2:0]);
++      #SETTLE;
++      force taormina_icp_tb.dut.u_ingress.read_back = back;
++      force taormina_icp_tb.dut.u_ingress.u_write_back_sync.q = seen;
++      #HOLD;
++      release taormina_icp_tb.dut.u_ingress.read_back;
++      release taormina_icp_tb.dut.u_ingress.u_write_back_sync.q;
++      planted("ingress_ready", back && seen && head != 0,
++              $sformatf("read_back %0b and write_back_read %0b one cycle late, head was slot %0d",
++                        back, seen, head));
++    end
++  end
++
++  // Late ejection path registers on frst_n
++  always @(negedge taormina_icp_tb.dut.u_egress.write_unit_n) begin
++    if (enabled("eject_ready") && taormina_icp_tb.frst_n === 1'b0 && taormina_icp_tb.lrst_n === 1'b1) begin
++      logic       ready;
++      logic       credit;
++      logic       start;
++      logic       sof;
++      logic       valid;
++      logic       write;
++      logic       publish;
++      logic [1:0] reserved;
++      logic       expected_good;
++      logic       writing;
++      @(posedge taormina_icp_tb.dut.center_clk);
++      ready = taormina_icp_tb.dut.u_egress.read_back_write;
++      start = taormina_icp_tb.dut.u_eject.start;
++      sof = taormina_icp_tb.dut.u_eject.beat_sof;
++      valid = taormina_icp_tb.dut.u_eject.beat_valid;
++      expected_good = taormina_icp_tb.dut.u_eject.expected_good;
++      writing = taormina_icp_tb.dut.u_eject.writing;
++      reserved = taormina_icp_tb.dut.u_eject.reserved;
++      write = valid & ready & (sof ? expected_good : writing);
++      publish = write & ~sof & (taormina_icp_tb.dut.u_eject.beat == 3'd7);
++
++      // Step the ejection path with the FIFO still ready
++      if (start) begin
++        expected_good = ready;
++      end else if ((valid && sof) || !ready) begin
++        expected_good = 1'b0;
++      end
++      if (valid && sof) begin
++        writing = taormina_icp_tb.dut.u_eject.expected_good & ready;
++      end else if (!ready || publish) begin
++        writing = 1'b0;
++      end
++      credit = ready & (taormina_icp_tb.dut.u_egress.write_free > {2'b00, reserved});
++      reserved = ready ? reserved + {1'b0, start} - {1'b0, publish} : 2'd0;
++      #SETTLE;
++      force taormina_icp_tb.dut.u_eject.tx_ready = ready;
++      force taormina_icp_tb.dut.u_eject.credit_avail = credit;
++      force taormina_icp_tb.dut.u_eject.expected_good = expected_good;
++      force taormina_icp_tb.dut.u_eject.writing = writing;
++      force taormina_icp_tb.dut.u_eject.reserved = reserved;
++      #HOLD;
++      release taormina_icp_tb.dut.u_eject.tx_ready;
++      release taormina_icp_tb.dut.u_eject.credit_avail;
++      release taormina_icp_tb.dut.u_eject.expected_good;
++      release taormina_icp_tb.dut.u_eject.writing;
++      release taormina_icp_tb.dut.u_eject.reserved;
++      planted("eject_ready", ready,
++              $sformatf("tx_ready %0b, writing %0b and reserved %0d one cycle late", ready, writing, reserved));
++    end
++  end
++
++  // Late fabric input registers on lrst_n
++  always @(negedge taormina_icp_tb.dut.u_ingress.write_unit_n) begin
++    if (enabled("fabric_in_ready") && taormina_icp_tb.lrst_n === 1'b0 && taormina_icp_tb.frst_n === 1'b1) begin
++      logic ready;
++      logic keep;
++      logic accept;
++      logic in_ready;
++      logic flit_keep;
++      @(posedge taormina_icp_tb.fclk);
++      ready = taormina_icp_tb.dut.u_ingress.read_back_write;
++      keep = ((taormina_icp_tb.dut.u_fabric_in.beat == 3'd0) | taormina_icp_tb.dut.u_fabric_in.flit_keep) & ready;
++      accept = taormina_icp_tb.dut.u_fabric_in.accept;
++      in_ready = ready & ((taormina_icp_tb.dut.u_fabric_in.next_beat != 3'd0)
++                          | (taormina_icp_tb.dut.u_fabric_in.slot_free & ~taormina_icp_tb.dut.u_fabric_in.stop_sync));
++      flit_keep = accept ? keep : (taormina_icp_tb.dut.u_fabric_in.flit_keep & ready);
++      #SETTLE;
++      force taormina_icp_tb.dut.u_fabric_in.in_ready = in_ready;
++      force taormina_icp_tb.dut.u_fabric_in.held_keep = keep;
++      force taormina_icp_tb.dut.u_fabric_in.flit_keep = flit_keep;
++      #HOLD;
++      release taormina_icp_tb.dut.u_fabric_in.in_ready;
++      release taormina_icp_tb.dut.u_fabric_in.held_keep;
++      release taormina_icp_tb.dut.u_fabric_in.flit_keep;
++      planted("fabric_in_ready", ready && (accept || flit_keep),
++              $sformatf("in_ready %0b, held_keep %0b and flit_keep %0b one cycle late", in_ready, keep, flit_keep));
++    end
++  end
++
++  // Late fabric output beat counter on lrst_n
++  always @(negedge taormina_icp_tb.dut.u_egress.read_unit_n) begin
++    if (enabled("fabric_out_beat") && taormina_icp_tb.lrst_n === 1'b0 && taormina_icp_tb.frst_n === 1'b1) begin
++      logic       alive;
++      logic       take;
++      logic       read;
++      logic [2:0] beat;
++      @(posedge taormina_icp_tb.fclk);
++      alive = taormina_icp_tb.dut.u_egress.write_back_read;
++      take = alive & taormina_icp_tb.dut.u_fabric_out.ram_valid
++             & (~taormina_icp_tb.dut.u_fabric_out.out_full
++                | (taormina_icp_tb.dut.u_fabric_out.out_valid & taormina_icp_tb.dut.u_fabric_out.out_ready));
++      read = alive & taormina_icp_tb.dut.u_fabric_out.streaming & (~taormina_icp_tb.dut.u_fabric_out.ram_valid | take);
++      beat = taormina_icp_tb.dut.u_fabric_out.beat + {2'b00, read};
++      #SETTLE;
++      force taormina_icp_tb.dut.u_fabric_out.beat = beat;
++      #HOLD;
++      release taormina_icp_tb.dut.u_fabric_out.beat;
++      planted("fabric_out_beat", read, $sformatf("beat counter %0d one cycle late", beat));
++    end
++  end
++
++  // Late AHB-Lite sent and acknowledge flags on lrst_n
++  always @(negedge taormina_icp_tb.dut.u_ahb.unit_fclk_n) begin
++    if (enabled("ahb_sent") && taormina_icp_tb.lrst_n === 1'b0 && taormina_icp_tb.frst_n === 1'b1) begin
++      logic sent;
++      logic seen;
++      logic send;
++      logic answered;
++      @(posedge taormina_icp_tb.fclk);
++      sent = taormina_icp_tb.dut.u_ahb.sent;
++      seen = taormina_icp_tb.dut.u_ahb.acknowledge_seen;
++      answered = sent & (taormina_icp_tb.dut.u_ahb.acknowledge_sync != seen);
++      send = (taormina_icp_tb.dut.u_ahb.phase == 2'd1) & ~sent & taormina_icp_tb.dut.u_ahb.lclk_back;
++      if (send) begin
++        sent = 1'b1;
++      end else if (answered) begin
++        sent = 1'b0;
++        seen = taormina_icp_tb.dut.u_ahb.acknowledge_sync;
++      end
++      #SETTLE;
++      force taormina_icp_tb.dut.u_ahb.sent = sent;
++      force taormina_icp_tb.dut.u_ahb.acknowledge_seen = seen;
++      #HOLD;
++      release taormina_icp_tb.dut.u_ahb.sent;
++      release taormina_icp_tb.dut.u_ahb.acknowledge_seen;
++      planted("ahb_sent", sent && seen, $sformatf("sent %0b and acknowledge_seen %0b one cycle late", sent, seen));
++    end
++  end
++
++  // Late port 5 receive flags on phy5_rx_rst_n
++  always @(negedge taormina_icp_tb.dut.u_port5.u_rx.rx_sync_n) begin
++    if (enabled("rx_flags") && taormina_icp_tb.lrst_n === 1'b1) begin
++      logic locked;
++      logic run;
++      logic ready;
++      logic flit;
++      @(posedge taormina_icp_tb.dut.u_port5.u_rx.rxclk);
++      locked = taormina_icp_tb.dut.u_port5.u_rx.u_framer.locked ? !taormina_icp_tb.dut.u_port5.u_rx.u_framer.rehunt
++                                                                : taormina_icp_tb.dut.u_port5.u_rx.u_framer.found;
++      run = !taormina_icp_tb.dut.u_port5.u_rx.u_fifo.write_clear_pending;
++      ready = taormina_icp_tb.dut.u_port5.u_rx.u_fifo.write_ready;
++      flit = taormina_icp_tb.dut.u_port5.u_rx.u_fifo.write_flit;
++      if (taormina_icp_tb.dut.u_port5.u_rx.u_fifo.write_valid && taormina_icp_tb.dut.u_port5.u_rx.u_fifo.write_sof) begin
++        flit = ready;
++      end else if (!ready) begin
++        flit = 1'b0;
++      end
++      #SETTLE;
++      force taormina_icp_tb.dut.u_port5.u_rx.u_framer.locked = locked;
++      force taormina_icp_tb.dut.u_port5.u_rx.u_fifo.write_run = run;
++      force taormina_icp_tb.dut.u_port5.u_rx.u_fifo.write_flit = flit;
++      #HOLD;
++      release taormina_icp_tb.dut.u_port5.u_rx.u_framer.locked;
++      release taormina_icp_tb.dut.u_port5.u_rx.u_fifo.write_run;
++      release taormina_icp_tb.dut.u_port5.u_rx.u_fifo.write_flit;
++      planted("rx_flags", locked && run, $sformatf("locked %0b, write_run %0b and write_flit %0b one cycle late", locked, run, flit));
++    end
++  end
++
++endmodule
++
++bind taormina_icp_tb icp_reset_split u_reset_split ();
