@@ -3,6 +3,7 @@
 ECO1 = $(BUILD)/eco1
 ECO1_RTL_PATCH = eco/eco1-rtl.patch
 ECO1_BENCH_PATCH = eco/eco1-bench.patch
+ECO1_DOC_PATCH = eco/eco1-doc.patch
 ECO1_SOURCES = rtl tb designs models doc
 ECO1_SCRIPTS = scripts/eco1_bench.sh scripts/cell_models.sh
 
@@ -17,9 +18,9 @@ define eco1_copy
 endef
 
 # The frozen RTL with the bench change alone, and the whole change
-eco1-copies: $(ECO1_RTL_PATCH) $(ECO1_BENCH_PATCH)
+eco1-copies: $(ECO1_RTL_PATCH) $(ECO1_BENCH_PATCH) $(ECO1_DOC_PATCH)
 	$(call eco1_copy,$(ECO1)/frozen,$(ECO1_BENCH_PATCH))
-	$(call eco1_copy,$(ECO1)/patched,$(ECO1_RTL_PATCH) $(ECO1_BENCH_PATCH))
+	$(call eco1_copy,$(ECO1)/patched,$(ECO1_RTL_PATCH) $(ECO1_BENCH_PATCH) $(ECO1_DOC_PATCH))
 
 # Split run on the frozen RTL, which the planted fault must fail where the ECO applies
 eco1-fault: eco1-copies $(ECO1_SCRIPTS)
