@@ -300,15 +300,97 @@ fixed.
        unit reset as a synchronous reset. When the reset asserts close to a
        clock edge, the head pointer and the ready register can see it in
        different cycles, so for one cycle a grant can meet a reset head with
-       ready still high.
-     - Top bench ``test=reset_fabric_phases`` asserts ``frst_n`` at 64
-       phases of one fclk period under traffic. A registered flag of the
-       reset seen on the read side would close the window. The RTL is not
-       changed, because no run fails.
-     - open. The sweep passed at 0b6c74a, and it fails five times when the
-       injection path's reset handling is taken out. In zero-delay
-       simulation every register takes the reset on the same edge, so no
-       bench run can show the split itself
+       ready still high. The ingress FIFO's read side meets this under
+       ``frst_n`` alone, while the injection path and the allocator run.
+     - Top bench ``test=reset_split_fault`` (part ``fabric_ingress``) plants
+       the split at 32 phases of ``frst_n``: at the first center clock edge
+       after the reset asserts, ``read_back`` and the synchronized write-side
+       reset keep the values that they would have had without it. The ECO
+       patch (``eco/eco1-rtl.patch``) takes the read side's reset through a
+       two-stage synchronizer as well, so that its registers and
+       ``read_alive`` enter reset on one edge, and ready falls no later than
+       the head pointer clears.
+     - fixed in the ECO patch at 4395ee2, not yet built. With the plant the
+       frozen RTL fails the part (a flit of flow 65, bound for the fabric,
+       leaves on port 1 under another flit's route, another flit of flow 67
+       comes twice, and the injection path's slot assertion fails 32 times).
+       Without the plant the part passes (``make eco1-fault``), and the
+       patched RTL passes it (``make eco1-bench``). The patched reset scheme
+       has not been reviewed yet
+   * - The egress FIFO's ``read_alive`` is the asynchronously asserted reset
+       itself, and the fabric output's registers and the memory read take it
+       as an enable. Under ``lrst_n`` alone the fabric output holds a cut flit
+       to finish it after the reset, so a beat counter that sees the reset one
+       fclk cycle late steps past a beat that was never read, and the flit
+       leaves with one beat missing. The fabric's framing is then lost.
+     - Part ``link_fabric_out`` of ``test=reset_split_fault`` plants the
+       beat counter one fclk cycle late at 4 assertions of ``lrst_n`` under
+       ejection traffic. The same patch makes ``read_alive`` from the
+       synchronized read-side reset, so the fabric output pauses on one edge.
+     - fixed in the ECO patch at 4395ee2, not yet built. With the plant the
+       frozen RTL fails the part (beat 5 of flow 65 flit 349 replaced by beat
+       6, then every later flit on the fabric misframed), and the patched RTL
+       passes it
+   * - The AHB-Lite fclk side's sent flag, its last acknowledgement and the
+       synchronized acknowledgement toggle take the unit reset as a
+       synchronous reset. Under ``lrst_n`` alone the transfer state machine
+       keeps running, and a toggle that clears a cycle before the other two
+       reads as an answer, so a waiting read ends with the previous
+       response's data.
+     - Part ``link_ahb`` plants the sent flag and the last acknowledgement
+       one fclk cycle late at 4 assertions of ``lrst_n``, each with an ID
+       read waiting after an odd number of answers, the last of them a
+       PORT_MAP read. The patch takes both sides of the handshake through a
+       two-stage synchronizer. The lclk side is harmless alone, because its
+       split can only send one request that the state before the reset had
+       decided, and the fclk side drops the answer; it changes with the fclk
+       side, so that its acknowledgement toggle still clears after the fclk
+       side's flags and never crosses as an answer.
+     - fixed in the ECO patch at 4395ee2, not yet built. With the plant the
+       frozen RTL fails the part three times (the ID read returns 0x76543210),
+       and the patched RTL passes it
+   * - The write sides of the fabric FIFOs take the unit reset as a
+       synchronous reset, and ``write_ready`` is the reset itself, which the
+       fabric input (``lrst_n`` alone) and the ejection path (``frst_n``
+       alone) take into their registers while they run.
+     - None. A split there does no harm: both read the FIFO not ready in
+       every cycle of the reset and clear their flit state each cycle, a
+       beat that the fabric input still takes at the second fclk edge is
+       dropped with its flit, and a grant that the ejection path's late ready
+       lets through is dropped as every flit to the fabric is under
+       ``frst_n``. Parts ``link_fabric_in`` and ``fabric_eject`` of
+       ``test=reset_split_fault`` plant the fabric input's ready, keep flags
+       and the ejection path's ready, credit and flit flags one cycle late at
+       10 and 48 assertions.
+     - not changed; both parts pass on the frozen and the patched RTL. The
+       interface gives the second edge for ``fab_in_ready``
+   * - Each partition's receive side takes its reset, which asserts at once,
+       as a synchronous reset in the capture, framer and receive FIFO's
+       write side, while the lclk side runs under ``phyN_rx_rst_n`` alone.
+     - None. A beat written from the split state is either the beat that a
+       reset one cycle later would have written, or a beat without a header,
+       which the lclk side ignores outside a flit, or part of a flit that it
+       discards when the FIFO stops. The write pointer and the memory take
+       the same write enable. Part ``rx`` of ``test=reset_split_fault``
+       plants the lock, run and flit flags one rxclk cycle late at 8 beat
+       positions of port 5.
+     - not changed, so the partition needs no ECO; the part passes on the
+       frozen and the patched RTL
+   * - The resets of whole domains take their synchronizer's output as a
+       synchronous reset: ``control_rst_n``, ``center_rst_n`` and each
+       partition's ``lrst_sync_n`` under ``lrst_n``, and ``fabric_rst_n``
+       under ``frst_n``.
+     - None. Each of these resets every register of its clock in the block,
+       so the split state lasts one cycle and is seen only by registers that
+       are in reset at the next edge. What crosses to another clock is a
+       level through a synchronizer (``fabric_stop``, ``halted``, the
+       interrupt) or passes a FIFO or handshake side that resets with it. The
+       center and partition clocks may be stopped when ``lrst_n`` asserts,
+       and their registers then take it at the first edge after the gate
+       opens, long after the assertion.
+     - not changed; by reasoning, with no split planted. ``test=reset_link``,
+       ``test=reset_fabric`` and ``test=reset_fabric_phases`` pass on the
+       frozen and the patched RTL
    * - The interface's rule that a granted flit's first beat comes before any
        later flit of its input is not checked while a replay runs on the
        output.
