@@ -52,18 +52,20 @@
    always @(posedge lclk) begin
      lcycle++;
      lclk_rise = $realtime;
-@@ -552,24 +557,133 @@
+@@ -552,24 +557,137 @@
      end
    end
  
 -  // Neither fabric interface may be ready while a side is in reset
 +  // Neither fabric interface may be ready once a reset of a side has reached it. The value seen at
-+  // an edge is the one after the edge before, so reset_cycles - 1 edges have passed.
++  // an edge is the one after the edge before, so reset_cycles - 1 edges have passed. Each reset's
++  // bound on fab_out_valid counts from its own assertion, since the two can overlap.
    int reset_cycles = 0;
++  int fabric_reset_cycles = 0;
++  int link_reset_cycles = 0;
 +  int longest_in_fall = 0;
 +  int longest_out_fall = 0;
    always @(posedge fclk) begin
-+    int out_fall;
      if (!frst_n || !lrst_n) begin
        reset_cycles++;
      end else begin
@@ -71,7 +73,8 @@
      end
 -    if (reset_cycles > 4) begin
 -      if (fab_in_ready) begin
-+    out_fall = frst_n ? icp_ref_pkg::FAB_OUT_VALID_FALL_LINK : icp_ref_pkg::FAB_OUT_VALID_FALL_FABRIC;
++    fabric_reset_cycles = frst_n ? 0 : fabric_reset_cycles + 1;
++    link_reset_cycles = lrst_n ? 0 : link_reset_cycles + 1;
 +    if (reset_cycles > 0 && fab_in_ready) begin
 +      longest_in_fall = reset_cycles > longest_in_fall ? reset_cycles : longest_in_fall;
 +      if (reset_cycles > icp_ref_pkg::FAB_IN_READY_FALL) begin
@@ -81,7 +84,8 @@
 +    end
 +    if (reset_cycles > 0 && fab_out_valid) begin
 +      longest_out_fall = reset_cycles > longest_out_fall ? reset_cycles : longest_out_fall;
-+      if (reset_cycles > out_fall) begin
++      if (fabric_reset_cycles > icp_ref_pkg::FAB_OUT_VALID_FALL_FABRIC
++          || link_reset_cycles > icp_ref_pkg::FAB_OUT_VALID_FALL_LINK) begin
          fail("fab_out_valid is 1 while a side of the egress FIFO is in reset");
        end
      end
@@ -190,7 +194,7 @@
    // Link partners, one a port; recovered clocks 400 ppm fast or slow on
    // some, and lanes up to 3 beats apart on ports 2 and 6
    int  ppm [8] = '{400, -400, 0, 200, -200, 400, -400, 0};
-@@ -801,6 +915,15 @@
+@@ -801,6 +919,15 @@
      end
      note($sformatf("%0d flits checked, %0d lost in resets, longest AHB wait %0d cycles",
                     board.checked, board.lost, u_ahb.longest_wait));
@@ -206,7 +210,7 @@
      note($sformatf("longest ack loops (cycles): %0.1f %0.1f %0.1f %0.1f %0.1f %0.1f %0.1f %0.1f",
                     partner_ack_loop[0],
                     partner_ack_loop[1], partner_ack_loop[2], partner_ack_loop[3],
-@@ -1098,8 +1221,6 @@
+@@ -1098,8 +1225,6 @@
    // One reset alone under full load, and a transfer in the first cycle after it
    task automatic run_reset(input string which);
      logic [31:0] data;
@@ -215,7 +219,7 @@
      permutation_on();
      eject_on[1] = 1'b1;
      eject_on[6] = 1'b1;
-@@ -1130,11 +1251,7 @@
+@@ -1130,11 +1255,7 @@
        #0.13;
        lrst_n = 1'b1;
        note("lrst_n released, read ID at once");
@@ -228,7 +232,7 @@
        wait_links_up(8'hFF, 3000);
        reg_check(REG_STATE, ST_RUN, 32'h7, "STATE after lrst_n");
        reg_check(REG_PORT_MAP, 32'h7654_3210, 32'hFFFF_FFFF, "PORT_MAP after lrst_n");
-@@ -1155,11 +1272,7 @@
+@@ -1155,11 +1276,7 @@
        #0.13;
        frst_n = 1'b1;
        note("frst_n released, read ID at once");
@@ -241,7 +245,7 @@
        reg_check(REG_IRQ_ENABLE, 32'h2, 32'h7, "IRQ_ENABLE, an lclk register, after frst_n");
  
        // Inject to port 1 alone and reset at a later phase of the flit stream each time, so that
-@@ -1296,9 +1409,6 @@
+@@ -1296,9 +1413,6 @@
    task automatic run_reset_fabric_phases();
      localparam int STEPS = 64;
      localparam real FCLK_NS = 0.952;
@@ -251,7 +255,7 @@
      int unsigned lost_then;
      real earliest;
      real latest;
-@@ -1356,11 +1466,7 @@
+@@ -1356,11 +1470,7 @@
      end
  
      // A transfer in the first cycle after the last release
@@ -264,7 +268,7 @@
  
      // Traffic goes on after the sweep, and every credit comes back
      u_source.idle_percent = 10;
-@@ -1375,6 +1481,228 @@
+@@ -1375,6 +1485,228 @@
                     lost_then, u_source.abandoned_flits, u_sink.partial_flits));
    endtask
  
@@ -493,7 +497,7 @@
    // A single flit from a partner to a quiet output
    task automatic send_one(input int from, input int direction, input logic [1:0] vc);
      transit_direction[from] = direction;
-@@ -1970,6 +2298,8 @@
+@@ -1970,6 +2302,8 @@
      $timeformat(-9, 1, " ns", 0);
      note("start");
      start_up();
@@ -502,7 +506,7 @@
      case (test)
        "workload": run_workload();
        "sleep": run_sleep();
-@@ -1983,6 +2313,7 @@
+@@ -1983,6 +2317,7 @@
        "secded": run_secded();
        "busy_output": run_busy_output();
        "partner_restart": run_partner_restart();
