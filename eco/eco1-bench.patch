@@ -268,7 +268,7 @@
  
      // Traffic goes on after the sweep, and every credit comes back
      u_source.idle_percent = 10;
-@@ -1375,6 +1485,228 @@
+@@ -1375,6 +1485,443 @@
                     lost_then, u_source.abandoned_flits, u_sink.partial_flits));
    endtask
  
@@ -494,23 +494,241 @@
 +    end
 +  endtask
 +
++  // Traffic for the reset review runs: transit on every port, injection to port 1, the fabric and
++  // port 2, ejection from port 6
++  task automatic review_traffic();
++    permutation_on();
++    eject_on[6] = 1'b1;
++    route_write('h0C1, {24'h0, 4'd1, 4'd1});
++    route_write('h006, 32'h0);
++    route_write('h005, {24'h0, 4'd2, 4'd1});
++    inject_dests = '{'h0C1, 'h006, 'h005};
++    inject_on = 1'b1;
++    u_source.idle_percent = 0;
++    u_sink.stall_percent = 10;
++  endtask
++
++  task automatic review_traffic_off();
++    note("stop the traffic");
++    all_traffic_off();
++    stop_injection(400);
++    wait_delivered(5000);
++    check_credits_full(600);
++  endtask
++
++  // Flits that a reset of the fabric side may lose
++  function automatic void expect_fabric_reset();
++    board.allow_loss(FLOW_EJECT, FLOW_EJECT + 7);
++    board.allow_loss(FLOW_INJECT, 65535);
++    fabric_loss_until = u_source.cycle + 1;
++  endfunction
++
++  // Flits that a reset of the link clock may lose: what the partners sent, and the flit of a beat
++  // that the fabric input takes at the second fclk edge
++  function automatic void expect_link_reset();
++    board.allow_loss();
++    fabric_loss_until = u_source.cycle + 2;
++    if (u_source.backlog() > 0) begin
++      lossy_flow = flit_flow(u_source.pending[0]);
++      lossy_number = flit_number(u_source.pending[0]);
++    end
++  endfunction
++
++  // Links back up after a reset of the link clock, then transit traffic again
++  task automatic links_back();
++    wait_links_up(8'hFF, 3000);
++    board.allow_loss(0, FLOW_INJECT - 1);
++    permutation_on();
++    eject_on[6] = 1'b1;
++  endtask
++
++  // Write a register in the first cycle after a release, then read it back
++  int longest_first_write = -1;
++
++  task automatic first_cycle_write(input string after, input logic [15:0] addr, input logic [31:0] value);
++    logic [31:0] data;
++    bit error;
++    int unsigned hangs;
++    longint unsigned start;
++    start = fcycle;
++    hangs = u_ahb.hangs;
++    u_ahb.write(addr, value, error);
++    if (error || u_ahb.hangs != hangs) begin
++      fail($sformatf("write of 0x%04h in the first cycle after %s: error %0d", addr, after, error));
++    end
++    if (int'(fcycle - start) > longest_first_write) begin
++      longest_first_write = int'(fcycle - start);
++    end
++    reg_read(addr, data);
++    if (data != value) begin
++      fail($sformatf("0x%04h reads 0x%08h after a write of 0x%08h in the first cycle after %s", addr, data,
++                     value, after));
++    end
++  endtask
++
++  // One of four accesses in the first cycle after a release: a read of ID, a write of IRQ_ENABLE, a
++  // write and a read of IRQ_ENABLE back to back, and a write of a route table entry that no flit uses
++  task automatic first_access(input int kind, input string after);
++    logic [31:0] value;
++    logic [31:0] first;
++    logic [31:0] second;
++    bit first_error;
++    bit second_error;
++    value = {29'h0, kind[2], 2'b00};
++    case (kind % 4)
++      0: first_cycle_read(after);
++      1: first_cycle_write(after, REG_IRQ_ENABLE, value);
++      2: begin
++        u_ahb.pair(1'b1, REG_IRQ_ENABLE, value, 1'b0, REG_IRQ_ENABLE, 0, first, first_error, second,
++                   second_error);
++        if (first_error || second_error || second != value) begin
++          fail($sformatf("IRQ_ENABLE write and read in the first cycle after %s: 0x%08h, errors %0d %0d",
++                         after, second, first_error, second_error));
++        end
++      end
++      default: first_cycle_write(after, REG_ROUTE + 16'h1DDC, {8'h5A, 8'(kind), 16'h3C21});
++    endcase
++  endtask
++
++  // Resets of exactly the minimum length, 4 fclk cycles, asserted at 16 phases of fclk under traffic,
++  // each followed by an AHB-Lite access in the first cycle after its release. The fabric source
++  // offers its next flit in the first cycle too.
++  task automatic run_reset_first_access();
++    localparam real FCLK_NS = 0.952;
++    localparam real MINIMUM_NS = 4 * FCLK_NS;
++    int unsigned at_start;
++
++    review_traffic();
++    note("full load");
++    wait_lclk(600);
++
++    at_start = failures + board.errors;
++    note("part fabric: frst_n for 4 fclk cycles at 16 phases");
++    for (int step = 0; step < 16; step++) begin
++      wait_lclk(60 + step % 5);
++      @(posedge fclk);
++      #(FCLK_NS * (real'(step) + 0.5) / 16);
++      expect_fabric_reset();
++      frst_n = 1'b0;
++      #(MINIMUM_NS);
++      frst_n = 1'b1;
++      first_access(step, "frst_n");
++    end
++    wait_lclk(600);
++    part_done("fabric", at_start);
++
++    at_start = failures + board.errors;
++    note("part link: lrst_n for 4 fclk cycles at 16 phases");
++    for (int step = 0; step < 16; step++) begin
++      wait_lclk(100 + step % 5);
++      all_traffic_off();
++      inject_on = 1'b1;
++      @(posedge fclk);
++      #(FCLK_NS * (real'(step) + 0.5) / 16);
++      expect_link_reset();
++      lrst_n = 1'b0;
++      #(MINIMUM_NS);
++      lrst_n = 1'b1;
++      first_access(step, "lrst_n");
++      links_back();
++    end
++    wait_lclk(600);
++    part_done("link", at_start);
++
++    note($sformatf("a write offered in the first cycle after a release ended after %s fclk cycles",
++                   figure(longest_first_write)));
++    review_traffic_off();
++  endtask
++
++  // frst_n and lrst_n overlapping under traffic, released in both orders. An AHB-Lite read offered
++  // in the first cycle after the first release waits, and ends within the bound of the last one.
++  task automatic run_reset_overlap();
++    review_traffic();
++    eject_on[1] = 1'b1;
++    note("full load");
++    wait_lclk(600);
++
++    for (int order = 0; order < 2; order++) begin
++      int unsigned at_start;
++      at_start = failures + board.errors;
++      note($sformatf("part %s: %s released while %s is still asserted, 3 times", order == 0 ? "fabric_first" : "link_first",
++                     order == 0 ? "frst_n" : "lrst_n", order == 0 ? "lrst_n" : "frst_n"));
++      for (int step = 0; step < 3; step++) begin
++        wait_lclk(300);
++        all_traffic_off();
++        inject_on = 1'b1;
++        wait_source_mid_flit();
++        #(0.217 + 0.2 * step);
++        expect_link_reset();
++        if (order == 0) begin
++          logic [31:0] data;
++          bit error;
++          longint unsigned released;
++          frst_n = 1'b0;
++          wait_lclk(3 + step);
++          lrst_n = 1'b0;
++          repeat (8) @(posedge fclk);
++          #0.13;
++          frst_n = 1'b1;
++          fork
++            u_ahb.read(REG_ID, data, error);
++            begin
++              wait_lclk(12 + step);
++              @(posedge fclk);
++              #0.13;
++              lrst_n = 1'b1;
++              released = fcycle;
++            end
++          join
++          if (error || data != ID_VALUE) begin
++            fail($sformatf("ID read offered after frst_n while lrst_n held: 0x%08h, error %0d", data, error));
++          end
++          if (fcycle - released > icp_ref_pkg::AHB_FIRST_TRANSFER) begin
++            fail($sformatf("ID read offered after frst_n ended %0d fclk cycles after lrst_n was released",
++                           fcycle - released));
++          end
++        end else begin
++          lrst_n = 1'b0;
++          wait_lclk(3 + step);
++          frst_n = 1'b0;
++          wait_lclk(20);
++          @(posedge fclk);
++          #0.13;
++          lrst_n = 1'b1;
++          repeat (10 + step) @(posedge fclk);
++          #0.13;
++          frst_n = 1'b1;
++          first_access(step, "frst_n, with lrst_n released before it");
++        end
++        links_back();
++        eject_on[1] = 1'b1;
++      end
++      wait_lclk(600);
++      part_done(order == 0 ? "fabric_first" : "link_first", at_start);
++    end
++    review_traffic_off();
++  endtask
++
    // A single flit from a partner to a quiet output
    task automatic send_one(input int from, input int direction, input logic [1:0] vc);
      transit_direction[from] = direction;
-@@ -1970,6 +2302,8 @@
+@@ -1970,6 +2517,9 @@
      $timeformat(-9, 1, " ns", 0);
      note("start");
      start_up();
 +    reset_timing_check = test == "reset_link" || test == "reset_fabric" || test == "reset_rx"
-+                         || test == "reset_fabric_phases" || test == "reset_split_fault";
++                         || test == "reset_fabric_phases" || test == "reset_split_fault"
++                         || test == "reset_first_access" || test == "reset_overlap";
      case (test)
        "workload": run_workload();
        "sleep": run_sleep();
-@@ -1983,6 +2317,7 @@
+@@ -1983,6 +2533,9 @@
        "secded": run_secded();
        "busy_output": run_busy_output();
        "partner_restart": run_partner_restart();
 +      "reset_split_fault": run_reset_split();
++      "reset_first_access": run_reset_first_access();
++      "reset_overlap": run_reset_overlap();
        default: fail($sformatf("unknown test %s", test));
      endcase
      finish_run();

@@ -26,7 +26,7 @@ eco1-copies: $(ECO1_RTL_PATCH) $(ECO1_BENCH_PATCH) $(ECO1_DOC_PATCH)
 eco1-fault: eco1-copies $(ECO1_SCRIPTS)
 	@$(CHECK_ENVIRONMENT) scripts/eco1_bench.sh fault $(ECO1)/frozen $(ECO1)/fault
 
-# Every run of both benches and the split run on the patched RTL
+# Every run of both benches, the split run and the reset review's runs on the patched RTL
 eco1-bench: eco1-copies $(ECO1_SCRIPTS)
 	@$(CHECK_ENVIRONMENT) scripts/eco1_bench.sh all $(ECO1)/patched $(ECO1)/bench
 
@@ -41,5 +41,5 @@ check-faults-eco1: eco1-copies $(ECO1_SCRIPTS)
 	@echo "Fault 2: every run on the frozen RTL"
 	@! $(CHECK_ENVIRONMENT) scripts/eco1_bench.sh all $(ECO1)/frozen $(ECO1_FAULTS)/bench > $(ECO1_FAULTS)/bench.log
 	@grep -E '^  test=reset_split_fault: FAIL' $(ECO1_FAULTS)/bench.log
-	@grep -E '^ECO1 BENCH FAIL: 1 of 25 runs' $(ECO1_FAULTS)/bench.log
+	@grep -E '^ECO1 BENCH FAIL: 1 of 27 runs' $(ECO1_FAULTS)/bench.log
 	@echo "Every fault refused"

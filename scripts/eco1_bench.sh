@@ -8,6 +8,7 @@ work=${3:?usage: eco1_bench.sh all|fault COPY WORK}
 limit=${CHECK_TIMEOUT:-900}
 split_run="+test=reset_split_fault"
 split_plant=tb/icp_reset_split.sv
+review_runs=("+test=reset_first_access" "+test=reset_overlap")
 harmful_parts="fabric_ingress link_ahb link_fabric_out"
 harmless_parts="rx fabric_eject link_fabric_in"
 
@@ -63,6 +64,13 @@ simulate() {
     $MACRO_MODELS "${libraries[@]}" $plusargs > "$log" 2>&1
 }
 
+# The file that a top-level run compiles beside the bench, which reaches inside the design
+companion_of() {
+  case $1 in
+    "$split_run") echo "$split_plant" ;;
+  esac
+}
+
 # Judge a finished run: 0 pass, 1 fail, 2 time-out
 judge() {
   local status=$1 log=$2 last
@@ -86,18 +94,17 @@ if [ "$mode" = all ]; then
   for level in icp_port taormina_icp; do
     mapfile -t runs < <(read_list "$level" bench plusargs) || fail "cannot read designs/$level.json"
     [ ${#runs[@]} -gt 0 ] || fail "designs/$level.json lists no runs"
-    extra=()
     if [ "$level" = taormina_icp ]; then
-      runs+=("$split_run")
-      extra=("$split_plant")
+      runs+=("$split_run" "${review_runs[@]}")
     fi
     echo "Level $level"
     for plusargs in "${runs[@]}"; do
       name=$(echo "$plusargs" | sed -E 's/^\+//; s/ \+/,/g')
       log=$work/$level.$name.log
       total=$((total + 1))
-      if [ "$plusargs" = "$split_run" ]; then
-        simulate "$level" "$plusargs" "$log" "${extra[@]}"
+      companion=$(companion_of "$plusargs")
+      if [ -n "$companion" ]; then
+        simulate "$level" "$plusargs" "$log" "$companion"
       else
         simulate "$level" "$plusargs" "$log"
       fi
