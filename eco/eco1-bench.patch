@@ -40,7 +40,7 @@
          #0.1;
 --- a/tb/taormina_icp_tb.sv
 +++ b/tb/taormina_icp_tb.sv
-@@ -238,6 +238,11 @@
+@@ -238,6 +238,17 @@
    realtime         lclk_rise = 0.0;
    realtime         fclk_rise = 0.0;
  
@@ -49,10 +49,16 @@
 +  int              split_plants [string];
 +  int              split_reached [string];
 +
++  // Late resolutions of metastable reset synchronizers, made by a companion module that only the
++  // run reset_meta compiles
++  bit              meta_late [string];
++  int              meta_taken [string];
++  int              meta_changed [string];
++
    always @(posedge lclk) begin
      lcycle++;
      lclk_rise = $realtime;
-@@ -552,24 +557,137 @@
+@@ -552,24 +563,137 @@
      end
    end
  
@@ -194,7 +200,7 @@
    // Link partners, one a port; recovered clocks 400 ppm fast or slow on
    // some, and lanes up to 3 beats apart on ports 2 and 6
    int  ppm [8] = '{400, -400, 0, 200, -200, 400, -400, 0};
-@@ -801,6 +919,15 @@
+@@ -801,6 +925,15 @@
      end
      note($sformatf("%0d flits checked, %0d lost in resets, longest AHB wait %0d cycles",
                     board.checked, board.lost, u_ahb.longest_wait));
@@ -210,7 +216,7 @@
      note($sformatf("longest ack loops (cycles): %0.1f %0.1f %0.1f %0.1f %0.1f %0.1f %0.1f %0.1f",
                     partner_ack_loop[0],
                     partner_ack_loop[1], partner_ack_loop[2], partner_ack_loop[3],
-@@ -1098,8 +1225,6 @@
+@@ -1098,8 +1231,6 @@
    // One reset alone under full load, and a transfer in the first cycle after it
    task automatic run_reset(input string which);
      logic [31:0] data;
@@ -219,7 +225,7 @@
      permutation_on();
      eject_on[1] = 1'b1;
      eject_on[6] = 1'b1;
-@@ -1130,11 +1255,7 @@
+@@ -1130,11 +1261,7 @@
        #0.13;
        lrst_n = 1'b1;
        note("lrst_n released, read ID at once");
@@ -232,7 +238,7 @@
        wait_links_up(8'hFF, 3000);
        reg_check(REG_STATE, ST_RUN, 32'h7, "STATE after lrst_n");
        reg_check(REG_PORT_MAP, 32'h7654_3210, 32'hFFFF_FFFF, "PORT_MAP after lrst_n");
-@@ -1155,11 +1276,7 @@
+@@ -1155,11 +1282,7 @@
        #0.13;
        frst_n = 1'b1;
        note("frst_n released, read ID at once");
@@ -245,7 +251,7 @@
        reg_check(REG_IRQ_ENABLE, 32'h2, 32'h7, "IRQ_ENABLE, an lclk register, after frst_n");
  
        // Inject to port 1 alone and reset at a later phase of the flit stream each time, so that
-@@ -1296,9 +1413,6 @@
+@@ -1296,9 +1419,6 @@
    task automatic run_reset_fabric_phases();
      localparam int STEPS = 64;
      localparam real FCLK_NS = 0.952;
@@ -255,7 +261,7 @@
      int unsigned lost_then;
      real earliest;
      real latest;
-@@ -1356,11 +1470,7 @@
+@@ -1356,11 +1476,7 @@
      end
  
      // A transfer in the first cycle after the last release
@@ -268,7 +274,7 @@
  
      // Traffic goes on after the sweep, and every credit comes back
      u_source.idle_percent = 10;
-@@ -1375,6 +1485,443 @@
+@@ -1375,6 +1491,580 @@
                     lost_then, u_source.abandoned_flits, u_sink.partial_flits));
    endtask
  
@@ -709,26 +715,164 @@
 +    review_traffic_off();
 +  endtask
 +
++  // Find an lclk edge 3 ps ahead of an fclk edge, at least lead lclk cycles from now, and give the
++  // time 1 ps before it. A reset changed then is within 4 ps of an edge of both clocks.
++  task automatic find_near_edges(input int lead, output realtime target);
++    bit found;
++    found = 1'b0;
++    target = $realtime;
++    for (int cycles = 0; cycles < 400 && !found; cycles++) begin
++      realtime lclk_edge;
++      realtime fclk_edge;
++      @(posedge lclk);
++      lclk_edge = $realtime + 0.903 * lead;
++      fclk_edge = fclk_rise;
++      while (fclk_edge < lclk_edge) begin
++        fclk_edge += 0.952;
++      end
++      if ($rtoi((fclk_edge - lclk_edge) * 1000.0 + 0.5) == 3) begin
++        target = lclk_edge - 0.001;
++        found = 1'b1;
++      end
++    end
++    if (!found) begin
++      fail("no lclk edge within 4 ps of an fclk edge in 400 cycles");
++    end
++  endtask
++
++  // Resets asserted 1 ps before an lclk edge and 4 ps before an fclk edge, so that the first stage of
++  // every synchronizer that samples them can go metastable. Each of 8 patterns lets a set of those
++  // stages resolve late, so that every pair of stages that guard one FIFO read side or one side of
++  // the AHB-Lite handshake takes all four combinations, under frst_n and under lrst_n. An AHB-Lite
++  // read waits across each lrst_n, after an odd number of answers, the last of them PORT_MAP.
++  task automatic run_reset_meta();
++    string stages [7] = '{"ingress_read_reset", "ingress_write_back", "egress_read_reset",
++                          "egress_write_back", "ahb_fclk_side", "ahb_lclk_back", "ahb_lclk_side"};
++    int unsigned at_start;
++    int unsigned answers_at;
++    realtime target;
++
++    review_traffic();
++    eject_on[1] = 1'b1;
++    note("full load");
++    wait_lclk(600);
++
++    at_start = failures + board.errors;
++    note("part fabric: frst_n near both clock edges, 8 patterns of late stages");
++    for (int pattern = 0; pattern < 8; pattern++) begin
++      bit late [7];
++      string names;
++      late = '{pattern[0], pattern[1], pattern[1], pattern[0], pattern[2], pattern[0], pattern[1]};
++      names = "";
++      meta_late.delete();
++      foreach (stages[s]) begin
++        if (late[s]) begin
++          meta_late[stages[s]] = 1'b1;
++          names = {names, " ", stages[s]};
++        end
++      end
++      wait_lclk(60);
++      find_near_edges(2, target);
++      #(target - $realtime);
++      note($sformatf("frst_n pattern %0d, late:%s", pattern, names == "" ? " none" : names));
++      expect_fabric_reset();
++      frst_n = 1'b0;
++      repeat (6) @(posedge fclk);
++      meta_late.delete();
++      #0.13;
++      frst_n = 1'b1;
++      answers_at = u_ahb.completed;
++      first_access(pattern, "frst_n");
++    end
++    wait_lclk(600);
++    part_done("fabric", at_start);
++
++    at_start = failures + board.errors;
++    note("part link: lrst_n near both clock edges, 8 patterns of late stages, a read waiting across each");
++    for (int pattern = 0; pattern < 8; pattern++) begin
++      bit late [7];
++      string names;
++      logic [31:0] data;
++      bit error;
++      late = '{pattern[0], pattern[1], pattern[1], pattern[0], pattern[2], pattern[0], pattern[1]};
++      names = "";
++      wait_lclk(200);
++      reg_check(REG_PORT_MAP, 32'h7654_3210, 32'hFFFF_FFFF, "PORT_MAP before lrst_n");
++      if ((u_ahb.completed - answers_at) % 2 == 0) begin
++        reg_check(REG_PORT_MAP, 32'h7654_3210, 32'hFFFF_FFFF, "PORT_MAP before lrst_n");
++      end
++      all_traffic_off();
++      inject_on = 1'b1;
++      meta_late.delete();
++      foreach (stages[s]) begin
++        if (late[s]) begin
++          meta_late[stages[s]] = 1'b1;
++          names = {names, " ", stages[s]};
++        end
++      end
++      find_near_edges(12, target);
++      #(target - $realtime - 0.903 * (3 + pattern));
++      fork
++        u_ahb.read(REG_ID, data, error);
++        begin
++          #(target - $realtime);
++          note($sformatf("lrst_n pattern %0d, late:%s", pattern, names == "" ? " none" : names));
++          expect_link_reset();
++          lrst_n = 1'b0;
++          wait_lclk(20);
++          meta_late.delete();
++          @(posedge fclk);
++          #0.13;
++          lrst_n = 1'b1;
++          answers_at = u_ahb.completed;
++        end
++      join
++      if (error || data != ID_VALUE) begin
++        fail($sformatf("ID read waiting across lrst_n, pattern %0d: 0x%08h, error %0d", pattern, data, error));
++      end
++      links_back();
++      eject_on[1] = 1'b1;
++    end
++    wait_lclk(600);
++    part_done("link", at_start);
++
++    // Every stage must have resolved late where it changed
++    foreach (stages[s]) begin
++      int taken;
++      int changed;
++      taken = meta_taken.exists(stages[s]) ? meta_taken[stages[s]] : 0;
++      changed = meta_changed.exists(stages[s]) ? meta_changed[stages[s]] : 0;
++      note($sformatf("metastable stage %s: %0d late resolutions, %0d of them changed the stage", stages[s],
++                     taken, changed));
++      if (changed == 0) begin
++        fail($sformatf("stage %s never resolved late where it changed; the run needs tb/icp_reset_meta.sv",
++                       stages[s]));
++      end
++    end
++    review_traffic_off();
++  endtask
++
    // A single flit from a partner to a quiet output
    task automatic send_one(input int from, input int direction, input logic [1:0] vc);
      transit_direction[from] = direction;
-@@ -1970,6 +2517,9 @@
+@@ -1970,6 +2660,9 @@
      $timeformat(-9, 1, " ns", 0);
      note("start");
      start_up();
 +    reset_timing_check = test == "reset_link" || test == "reset_fabric" || test == "reset_rx"
 +                         || test == "reset_fabric_phases" || test == "reset_split_fault"
-+                         || test == "reset_first_access" || test == "reset_overlap";
++                         || test == "reset_first_access" || test == "reset_overlap" || test == "reset_meta";
      case (test)
        "workload": run_workload();
        "sleep": run_sleep();
-@@ -1983,6 +2533,9 @@
+@@ -1983,6 +2676,10 @@
        "secded": run_secded();
        "busy_output": run_busy_output();
        "partner_restart": run_partner_restart();
 +      "reset_split_fault": run_reset_split();
 +      "reset_first_access": run_reset_first_access();
 +      "reset_overlap": run_reset_overlap();
++      "reset_meta": run_reset_meta();
        default: fail($sformatf("unknown test %s", test));
      endcase
      finish_run();
@@ -950,3 +1094,145 @@
 +endmodule
 +
 +bind taormina_icp_tb icp_reset_split u_reset_split ();
+--- /dev/null
++++ b/tb/icp_reset_meta.sv
+@@ -0,0 +1,139 @@
++// Metastable reset synchronizers for the top-level testbench
++`timescale 1ns/1ps
++module icp_reset_meta;
++
++  // A reset that changes within a few picoseconds of a clock edge can leave the first stage of a
++  // synchronizer metastable, and each stage resolves on its own. Zero-delay simulation always
++  // takes the new value. For each stage that a run names in meta_late, the stage keeps its old
++  // value at the first edge after the change, which is the other resolution, and takes the new
++  // one an edge later. This file stays out of the bench's file list, because it reaches inside
++  // the design.
++
++  localparam realtime SETTLE = 0.001;
++  localparam realtime HOLD = 0.05;
++
++  function automatic bit late(input string stage);
++    return taormina_icp_tb.meta_late.exists(stage);
++  endfunction
++
++  // Count one late resolution, and whether it changed the stage
++  function automatic void resolved(input string stage, input logic kept, input logic sampled);
++    taormina_icp_tb.meta_taken[stage]++;
++    if (kept !== sampled) begin
++      taormina_icp_tb.meta_changed[stage]++;
++    end
++    $display("[%0t] metastable stage %s kept %b for one edge, sampled %b", $time, stage, kept, sampled);
++  endfunction
++
++  // Ingress read side, on the center clock
++  always @(negedge taormina_icp_tb.dut.u_ingress.read_unit_n) begin
++    if (late("ingress_read_reset")) begin
++      logic kept;
++      logic sampled;
++      @(posedge taormina_icp_tb.dut.center_clk);
++      kept = taormina_icp_tb.dut.u_ingress.u_read_reset_sync.meta;
++      sampled = taormina_icp_tb.dut.u_ingress.read_unit_n;
++      #SETTLE;
++      force taormina_icp_tb.dut.u_ingress.u_read_reset_sync.meta = kept;
++      #HOLD;
++      release taormina_icp_tb.dut.u_ingress.u_read_reset_sync.meta;
++      resolved("ingress_read_reset", kept, sampled);
++    end
++  end
++
++  always @(negedge taormina_icp_tb.dut.u_ingress.write_unit_n) begin
++    if (late("ingress_write_back")) begin
++      logic kept;
++      logic sampled;
++      @(posedge taormina_icp_tb.dut.center_clk);
++      kept = taormina_icp_tb.dut.u_ingress.u_write_back_sync.meta;
++      sampled = taormina_icp_tb.dut.u_ingress.write_unit_n & taormina_icp_tb.dut.u_ingress.read_reset_n;
++      #SETTLE;
++      force taormina_icp_tb.dut.u_ingress.u_write_back_sync.meta = kept;
++      #HOLD;
++      release taormina_icp_tb.dut.u_ingress.u_write_back_sync.meta;
++      resolved("ingress_write_back", kept, sampled);
++    end
++  end
++
++  // Egress read side, on fclk
++  always @(negedge taormina_icp_tb.dut.u_egress.read_unit_n) begin
++    if (late("egress_read_reset")) begin
++      logic kept;
++      logic sampled;
++      @(posedge taormina_icp_tb.fclk);
++      kept = taormina_icp_tb.dut.u_egress.u_read_reset_sync.meta;
++      sampled = taormina_icp_tb.dut.u_egress.read_unit_n;
++      #SETTLE;
++      force taormina_icp_tb.dut.u_egress.u_read_reset_sync.meta = kept;
++      #HOLD;
++      release taormina_icp_tb.dut.u_egress.u_read_reset_sync.meta;
++      resolved("egress_read_reset", kept, sampled);
++    end
++  end
++
++  always @(negedge taormina_icp_tb.dut.u_egress.write_unit_n) begin
++    if (late("egress_write_back")) begin
++      logic kept;
++      logic sampled;
++      @(posedge taormina_icp_tb.fclk);
++      kept = taormina_icp_tb.dut.u_egress.u_write_back_sync.meta;
++      sampled = taormina_icp_tb.dut.u_egress.write_unit_n & taormina_icp_tb.dut.u_egress.read_reset_n;
++      #SETTLE;
++      force taormina_icp_tb.dut.u_egress.u_write_back_sync.meta = kept;
++      #HOLD;
++      release taormina_icp_tb.dut.u_egress.u_write_back_sync.meta;
++      resolved("egress_write_back", kept, sampled);
++    end
++  end
++
++  // AHB-Lite handshake, fclk side
++  always @(negedge taormina_icp_tb.dut.u_ahb.unit_fclk_n) begin
++    if (late("ahb_fclk_side")) begin
++      logic kept;
++      logic sampled;
++      @(posedge taormina_icp_tb.fclk);
++      kept = taormina_icp_tb.dut.u_ahb.u_fclk_side.meta;
++      sampled = taormina_icp_tb.dut.u_ahb.unit_fclk_n;
++      #SETTLE;
++      force taormina_icp_tb.dut.u_ahb.u_fclk_side.meta = kept;
++      #HOLD;
++      release taormina_icp_tb.dut.u_ahb.u_fclk_side.meta;
++      resolved("ahb_fclk_side", kept, sampled);
++    end
++  end
++
++  always @(negedge taormina_icp_tb.dut.u_ahb.unit_lclk_n) begin
++    if (late("ahb_lclk_back")) begin
++      logic kept;
++      logic sampled;
++      @(posedge taormina_icp_tb.fclk);
++      kept = taormina_icp_tb.dut.u_ahb.u_lclk_back.meta;
++      sampled = taormina_icp_tb.dut.u_ahb.unit_lclk_n & taormina_icp_tb.dut.u_ahb.fclk_side_n;
++      #SETTLE;
++      force taormina_icp_tb.dut.u_ahb.u_lclk_back.meta = kept;
++      #HOLD;
++      release taormina_icp_tb.dut.u_ahb.u_lclk_back.meta;
++      resolved("ahb_lclk_back", kept, sampled);
++    end
++  end
++
++  // AHB-Lite handshake, lclk side
++  always @(negedge taormina_icp_tb.dut.u_ahb.unit_lclk_n) begin
++    if (late("ahb_lclk_side")) begin
++      logic kept;
++      logic sampled;
++      @(posedge taormina_icp_tb.lclk);
++      kept = taormina_icp_tb.dut.u_ahb.u_lclk_side.meta;
++      sampled = taormina_icp_tb.dut.u_ahb.unit_lclk_n;
++      #SETTLE;
++      force taormina_icp_tb.dut.u_ahb.u_lclk_side.meta = kept;
++      #HOLD;
++      release taormina_icp_tb.dut.u_ahb.u_lclk_side.meta;
++      resolved("ahb_lclk_side", kept, sampled);
++    end
++  end
++
++endmodule
++
++bind taormina_icp_tb icp_reset_meta u_reset_meta ();
