@@ -9,7 +9,7 @@ limit=${CHECK_TIMEOUT:-900}
 split_run="+test=reset_split_fault"
 split_plant=tb/icp_reset_split.sv
 meta_model=tb/icp_reset_meta.sv
-review_runs=("+test=reset_first_access" "+test=reset_overlap" "+test=reset_meta")
+review_runs=("+test=reset_first_access" "+test=reset_overlap" "+test=reset_meta" "+test=reset_stopped_clock")
 harmful_parts="fabric_ingress link_ahb link_fabric_out"
 harmless_parts="rx fabric_eject link_fabric_in"
 
@@ -69,7 +69,7 @@ simulate() {
 companion_of() {
   case $1 in
     "$split_run") echo "$split_plant" ;;
-    "+test=reset_meta") echo "$meta_model" ;;
+    "+test=reset_meta"|"+test=reset_stopped_clock") echo "$meta_model" ;;
   esac
 }
 
