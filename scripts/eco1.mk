@@ -41,5 +41,5 @@ check-faults-eco1: eco1-copies $(ECO1_SCRIPTS)
 	@echo "Fault 2: every run on the frozen RTL"
 	@! $(CHECK_ENVIRONMENT) scripts/eco1_bench.sh all $(ECO1)/frozen $(ECO1_FAULTS)/bench > $(ECO1_FAULTS)/bench.log
 	@grep -E '^  test=reset_split_fault: FAIL' $(ECO1_FAULTS)/bench.log
-	@grep -E '^ECO1 BENCH FAIL: 3 of 29 runs' $(ECO1_FAULTS)/bench.log
+	@grep -E '^ECO1 BENCH FAIL: 4 of 30 runs' $(ECO1_FAULTS)/bench.log
 	@echo "Every fault refused"

@@ -9,7 +9,8 @@ limit=${CHECK_TIMEOUT:-900}
 split_run="+test=reset_split_fault"
 split_plant=tb/icp_reset_split.sv
 meta_model=tb/icp_reset_meta.sv
-review_runs=("+test=reset_first_access" "+test=reset_overlap" "+test=reset_meta" "+test=reset_stopped_clock")
+review_runs=("+test=reset_first_access" "+test=reset_overlap" "+test=reset_meta" "+test=reset_stopped_clock"
+             "+test=reset_short")
 harmful_parts="fabric_ingress link_ahb link_fabric_out"
 harmless_parts="rx fabric_eject link_fabric_in"
 
