@@ -8,9 +8,12 @@ and the bench run or flow run that covers it. Rows 1 to 14 come from the first
 review and rows 15 to 20 from a second review of the plan. Row 21 records a
 limit that is not a fault. Rows 22 to 25 come from a review of the change that
 put the partition's supply pins on M7 straps (run 11), which read the plan,
-the change, both grids and that run's record. Faults and gaps found later, by
-the benches, the layout runs or by reading the RTL, are listed after the
-table.
+the change, both grids and that run's record. Rows 26 to 34 come from a review
+of the reset ECO (the patches in ``eco/``), which worked reset cases through
+the patched RTL cycle by cycle on lclk, fclk, the center clock and each rxclk,
+and added a run for each case that the benches did not cover. Faults and gaps
+found later, by the benches, the layout runs or by reading the RTL, are listed
+after the table.
 
 Bench runs are named by level and test (``icp_port`` bench or top bench, and
 ``test=NAME``). A row stays open until its run has passed, and then gives the commit
@@ -273,6 +276,153 @@ of the passing run.
      - The drop is judged at SS and 0.63 V at both levels.
      - sign-off ``ir`` at SS at both levels
      - passed in run 12: both levels' limits judge the drop at SS (``power.corner``)
+   * - 26
+     - ``lrst_n``, ``frst_n`` or ``phy5_rx_rst_n`` alone under full load, on
+       the patched RTL. Under ``lrst_n`` the control region, the center and
+       the partitions take the reset at the first edge of their clocks, while
+       the ingress FIFO's read side (center clock), the egress FIFO's read
+       side and both sides of the AHB-Lite handshake take it two edges later,
+       so for two cycles they run beside logic that is already in reset.
+     - not a fault
+     - None. Each fabric FIFO's ready falls no later than its head pointer
+       clears, the injection path and the fabric output drive no read or pop
+       while in reset, and a request that the AHB-Lite lclk side passes to the
+       control region in reset is dropped and sent again after the release.
+       ``fab_in_ready`` fell 1 edge after either reset, ``fab_out_valid`` 3
+       edges after ``lrst_n`` and 1 after ``frst_n``. No flit or response was
+       lost beyond what the interface allows, duplicated or changed.
+     - top bench ``test=reset_link``, ``test=reset_fabric``,
+       ``test=reset_fabric_phases``, ``test=reset_rx``,
+       ``test=reset_split_fault`` and ``test=reset_first_access``
+       (``make eco1-bench``)
+     - passed at bca28a7
+   * - 27
+     - A transfer in the first cycle after a reset ends: a fabric flit offered
+       from the first cycle after ``frst_n`` or ``lrst_n`` and held until
+       ready; an AHB-Lite read, a write read back, a write and a read back to
+       back, and a route table write, each after a reset of exactly the
+       minimum length (4 fclk cycles) at 16 phases; a marker in the first
+       rxclk cycle after ``phy5_rx_rst_n``.
+     - not a fault
+     - None. Each transfer waits until its interface is ready and is taken
+       once. Reads ended after at most 15 fclk cycles against the bound of
+       20, IRQ_ENABLE writes after 15 and route table writes after 25, for
+       which the interface gives no bound. ``fab_in_ready`` rose 13 edges
+       after a minimum-length ``frst_n`` was released, within the bound that
+       counts from 16 lclk cycles after the assertion.
+     - top bench ``test=reset_first_access`` and ``test=reset_rx``, and the
+       fabric source's first flit in every reset run (``make eco1-bench``)
+     - passed at bca28a7
+   * - 28
+     - A reset asserted 1 ps before an lclk edge and 4 ps before an fclk
+       edge, so that the first stage of each synchronizer that samples it can
+       resolve either way: the read-side reset and write-side stages of both
+       fabric FIFOs and the three stages of the AHB-Lite handshake, in all
+       four combinations per FIFO read side and per handshake side, under
+       ``frst_n`` and under ``lrst_n``, with a read waiting across each
+       ``lrst_n``.
+     - not a fault
+     - None. In every combination a FIFO's ready falls at or before the edge
+       at which its head pointer clears, and each side of the handshake
+       clears its flags and toggles on one edge, so no toggle reads as an
+       answer. Every read returned ID. Where the stages resolved late,
+       ``fab_out_valid`` fell 4 edges after ``lrst_n``, exactly the bound of
+       the patched interface (*Taormina-ICP interface*, "Reset timing at the
+       ports").
+     - top bench ``test=reset_meta`` with ``tb/icp_reset_meta.sv``
+       (``make eco1-bench``)
+     - passed at bca28a7
+   * - 29
+     - ``frst_n`` and ``lrst_n`` overlapping, one released while the other
+       is still asserted, in both orders, 3 times each under traffic, with a
+       read offered in the first cycle after the first release.
+     - not a fault
+     - None in the RTL. Both fabric interfaces stay not ready until the last
+       release, and the waiting read ends within 15 fclk cycles of it. The
+       run first failed on the bench's monitor, which counted ``frst_n``'s
+       2-edge bound on ``fab_out_valid`` from ``lrst_n``'s assertion 3 edges
+       earlier. The monitor now counts each reset from its own assertion.
+     - top bench ``test=reset_overlap`` (``make eco1-bench``), monitor
+       corrected at a4e2bee
+     - passed at bca28a7
+   * - 30
+     - ``frst_n`` asserted and released in SLEEP, where the center clock that
+       reads the ingress FIFO and writes the egress FIFO is stopped. Neither
+       fabric FIFO resets as a unit. The ingress write side leaves reset
+       against the read side's old pointer and counts more free slots than
+       the FIFO has (12 of 8 with that pointer at 4) until the wake. The egress read side resets and sees the write side's
+       old pointer. When the center clock restarts within 49 ps after an
+       fclk edge, its first two edges fall in one fclk cycle, so the read
+       side's ready rises one cycle before its count clears. After a wake
+       11 ps past an fclk edge, ``fab_out`` delivered 16 stale copies of
+       flits that had already left.
+     - high
+     - None yet. The patch neither causes nor changes this, and the frozen
+       RTL fails the same run. A reset cannot last 4 cycles of a stopped
+       clock, and the interface does not exclude ``frst_n`` in SLEEP. Either
+       the interface forbids it, or the RTL keeps the center gate open while
+       a fabric FIFO's unit reset is pending, or holds each FIFO side in reset
+       until it has seen the other side's reset.
+     - top bench ``test=reset_stopped_clock``, parts ``fabric_sleep``
+       (``make eco1-bench``)
+     - open; fails at bca28a7 (the FIFO's ``write_free <= 8`` assertion 182
+       times, 16 stale flits on ``fab_out``)
+   * - 31
+     - The same, with the fabric input's reset synchronizer resolving the
+       release of ``frst_n`` one fclk edge after the ingress FIFO's write
+       side, so that the write side is ready before the fabric input has seen
+       the sequencer's stop again.
+     - medium
+     - None yet. ``fab_in_ready`` is 1 for 8 fclk edges in SLEEP, and a whole
+       flit enters after STOP. It waits in the FIFO, can be looked up after
+       WAKE while software is still reloading the route table, and leaves
+       after RESTART. The frozen RTL fails alike. A fix of row 30 that holds
+       the write side in reset until the read side has reset covers it.
+     - top bench ``test=reset_stopped_clock``, part ``fabric_sleep_late``
+       (``make eco1-bench``)
+     - open; fails at bca28a7 (8 failures)
+   * - 32
+     - ``phy3_rx_rst_n`` asserted and released in GATED, where the
+       partition's recovered and link clocks are stopped, and ``lrst_n``
+       asserted and released in SLEEP.
+     - not a fault
+     - None. The receive FIFO clears its write pointer only once its read
+       side has stopped, so both sides reset when the clocks run again after
+       RESTART, and the link comes up. ``lrst_n`` returns the sequencer to
+       RUN, which opens the gates while the reset is still asserted, so every
+       register group takes it.
+     - top bench ``test=reset_stopped_clock``, parts ``rx_gated`` and
+       ``link_sleep`` (``make eco1-bench``)
+     - passed at bca28a7, in a run that fails on rows 30 and 31
+   * - 33
+     - Resets shorter than the minimum, 0.3 to 0.9 ns at 16 phases. Because
+       the read sides now enter reset two edges after the write sides, a
+       fabric FIFO's write side can leave reset before its read side has
+       entered it.
+     - low
+     - None. With the fabric held in reset for 6 cycles every flit arrives,
+       but the FIFOs' ``write_free <= 8`` assertion fails 5 times, the
+       injection path's lookup slot differs from the FIFO head while ready is
+       high 5 times, and the Gray step assertions fail 32 times, where the
+       frozen RTL fails the Gray step assertions alone. Where the fabric sees
+       the same pulse, its next flit meets a ``fab_in_ready`` still high from
+       before the reset, and on both RTLs unknown route lookups then keep 120
+       flits from ever arriving. Pulses of 1.0 ns and longer passed at 16
+       phases on both in a scratch run. The interface's minimum stands, and
+       it could say what a shorter pulse does.
+     - top bench ``test=reset_short`` (``make eco1-bench``)
+     - open; fails at bca28a7, as on the frozen RTL
+   * - 34
+     - An AHB-Lite write whose request has crossed to lclk when ``frst_n`` is
+       asserted. The patched lclk side goes on serving for 2 or 3 lclk
+       cycles after the assertion, where the frozen RTL stopped at the first.
+     - low
+     - None. The write can still take effect although HRESETn has ended its
+       transfer without a response. The interface does not say whether a
+       transfer cut by HRESETn takes effect, and should say that this is
+       free.
+     - by reasoning only
+     - open
 
 Findings during implementation
 ------------------------------
@@ -315,8 +465,8 @@ fixed.
        leaves on port 1 under another flit's route, another flit of flow 67
        comes twice, and the injection path's slot assertion fails 32 times).
        Without the plant the part passes (``make eco1-fault``), and the
-       patched RTL passes it (``make eco1-bench``). The patched reset scheme
-       has not been reviewed yet
+       patched RTL passes it (``make eco1-bench``). Rows 26 to 34 review the
+       patched reset scheme
    * - The egress FIFO's ``read_alive`` is the asynchronously asserted reset
        itself, and the fabric output's registers and the memory read take it
        as an enable. Under ``lrst_n`` alone the fabric output holds a cut flit
