@@ -229,3 +229,37 @@ area in um2. A dash means that the stage was not reached.
      - 0
      - 316,327
      - r12_layer_split_drop_and_closing_run
+   * - 13
+     - taormina_icp
+     - 4d37aa0
+     - run 12's layout with the fabric FIFO memories' grid rebuilt, drop
+       model only (estimate)
+     -
+     -
+     -
+     -
+     -
+     -
+     - r13_memory_grid_and_release_1_1
+   * - 13
+     - icp_port
+     - 85d3ffe
+     - closing run, whole sign-off
+     - +4.78 (sign-off)
+     - 0
+     - +0.67 (sign-off)
+     - 6
+     - 0
+     - 14,783
+     - r13_memory_grid_and_release_1_1
+   * - 13
+     - taormina_icp
+     - 85d3ffe
+     - closing run, whole sign-off
+     - +76.5 (sign-off)
+     - 0
+     - +5.4 (sign-off)
+     - 154 edges, 161 tracks
+     - 0
+     - 316,327
+     - r13_memory_grid_and_release_1_1

@@ -19,16 +19,16 @@ taormina_icp,bench_sleep_from_ns,1764
 taormina_icp,bench_sleep_to_ns,4472
 taormina_icp,bench_workload_from_ns,810
 taormina_icp,bench_workload_to_ns,4423
-taormina_icp,cell_area_um2,9198.78
+taormina_icp,cell_area_um2,8995.45
 taormina_icp,core_area_um2,316327
 taormina_icp,die_area_um2,320034
 taormina_icp,excepted_endpoints,624
 taormina_icp,exceptions,8
-taormina_icp,hold_slack_ns,0.007756
+taormina_icp,hold_slack_ns,0.005388
 taormina_icp,max_delays_ns,0.9
 taormina_icp,period_ns,0.9033
-taormina_icp,power_mw,659.906
-taormina_icp,setup_slack_ns,0.066554
+taormina_icp,power_mw,659.683
+taormina_icp,setup_slack_ns,0.07651
 taormina_icp,synth_cells,30228
 taormina_icp,timed_endpoints,41860
-taormina_icp,wire_length_um,2.36948e+06
+taormina_icp,wire_length_um,2.36915e+06
