@@ -162,7 +162,7 @@ of the passing run.
        checked once both levels are analysed.
      - IR analysis of the partition at its own load, sign-off IR check of
        both levels
-     - partition passed in runs 5 and 10 (0.43%). Top missed in run 10: 2.29% on VDD and 2.45% on VSS at the partitions' pins once sign-off counted each partition at the 72 mW of its own run; the top's own cells read 1.28%, as in run 9, whose sign-off had counted no partition power. Run 8 had read 1.59% on VDD at the fabric FIFO memories, before their M5 straps were widened and doubled. Run 11 put the partition's pins on M7 straps, which the plan's split of layers does not allow (row 22). Run 12 (commit 1cabc53), at SS: the partition 0.430% on VDD and 0.397% on VSS, the top 1.37% and 1.48% at the partitions and 1.58% on VDD at the fabric FIFO memories. Open for the top's share at those memories
+     - partition passed in runs 5 and 10 (0.43%). Top missed in run 10: 2.29% on VDD and 2.45% on VSS at the partitions' pins once sign-off counted each partition at the 72 mW of its own run; the top's own cells read 1.28%, as in run 9, whose sign-off had counted no partition power. Run 8 had read 1.59% on VDD at the fabric FIFO memories, before their M5 straps were widened and doubled. Run 11 put the partition's pins on M7 straps, which the plan's split of layers does not allow (row 22). Run 12 (commit 1cabc53), at SS: the partition 0.430% on VDD and 0.397% on VSS, the top 1.37% and 1.48% at the partitions and 1.58% on VDD at the fabric FIFO memories (row 35). Passed in run 13 (commit 85d3ffe), at SS: the partition 0.430% and 0.397%, the top 1.37% on VDD and 1.48% on VSS, both at partition pins, and 1.30% at the fabric FIFO memories
    * - 15
      - Traffic round a torus ring with no rule that changes VC. The ring's
        buffers wait on each other in a circle and deadlock.
@@ -254,8 +254,9 @@ of the passing run.
      - passed at the partitions in run 12 (commit 1cabc53): the top's drop at
        the worst partition pin is 1.37% on VDD and 1.48% on VSS, the
        partition's own 0.430% and 0.397%, and the sums 1.80% and 1.88%
-       against 2%. The top's share is still missed on VDD at the fabric FIFO
-       memories (1.58%), listed in ``signoff/pending``
+       against 2%. Run 13 (commit 85d3ffe) reads the same figures at the
+       partitions, and the top's share is met at the fabric FIFO memories
+       too (row 35)
    * - 24
      - The top's drop figures after the change came from a model of the
        macros alone, checked against sign-off at one point on VDD only, and
@@ -423,6 +424,23 @@ of the passing run.
        free.
      - by reasoning only
      - open
+   * - 35
+     - The fabric FIFO memories' grid was sized at TT from a model of the
+       grid, and sign-off takes a memory's current at the middle of each M4
+       supply pin, which lay 0.7 um of a 0.096 um pin from the nearest VDD
+       strap. Sign-off read 9.96 mV (1.58%) there in run 12, 1.6 mV above the
+       cells beside the memories.
+     - high
+     - The fabric FIFO memories get a grid of their own: 0.6 um M5 straps
+       with one over the middle of the pins, ten-cut vias to M4 and M6, and
+       M6 straps at 1.35 um over each memory. Each part was sized on
+       sign-off's own drop model, loaded as sign-off loads it, on run 12's
+       layout with the grid rebuilt, and those figures are marked as
+       estimates.
+     - sign-off ``ir`` of the top in the closing run
+     - passed in run 13 (commit 85d3ffe): 8.16 mV (1.30%) at the worst
+       fabric FIFO memory, and the top's worst VDD point is again a partition
+       pin (8.62 mV, 1.37%)
 
 Findings during implementation
 ------------------------------

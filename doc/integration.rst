@@ -91,11 +91,13 @@ other layer, or when the partition's abstract uses metal above M6.
 
 The static drop limit of 2% per rail is shared between the levels, because
 their drops add. A partition has 0.5% and the top 1.5%. It is judged at
-SS and 0.63 V, with each of the 56 SRAMs drawing 3 mW (4.8 mA). Sign-off takes
-a partition's current at the middle of each of its supply pin straps, so the
-top's figure below is read at the worst partition pin.
+SS and 0.63 V. The limits assume 3 mW for each SRAM, and sign-off loads each
+fabric FIFO memory of the top with 8.93 mW (14.2 mA) and each route table
+memory with 6.1 mW at SS. Sign-off takes a partition's current at the middle
+of each of its supply pin straps, and a memory's at the middle of each of its
+M4 supply pins, so the top's figure below is read at the worst partition pin.
 
-.. list-table:: Static drop at SS, 0.63 V, at the worst partition pin (run 12)
+.. list-table:: Static drop at SS, 0.63 V, at the worst partition pin (run 13, release 1.1)
    :header-rows: 1
 
    * - rail
@@ -114,10 +116,12 @@ top's figure below is read at the worst partition pin.
      - 11.85 mV (1.88%)
      - 2% (12.6 mV)
 
-The top's worst VDD point is not at a partition but at the fabric FIFO
-memories on the north edge, 37 um beyond the last VDD bump row of the assumed
-array: 9.96 mV (1.58%) at ``u_ingress.u_ram.g_bank[2]``, over the top's share.
-With a bump row nearer the north edge your own analysis may read less there.
+These partition pins are also the top's worst points on each rail. The
+fabric FIFO memories on the north edge stand up to 36 um beyond the last VDD
+bump row of the assumed array, and their own grid (0.6 um M5 straps with one
+over the middle of the pins, and M6 straps at 1.35 um) holds them to 8.16 mV
+(1.30%) on VDD. With a bump row nearer the north edge your own analysis may
+read less there.
 
 Clocks
 ------
