@@ -264,6 +264,16 @@ the four-state check and the floorplan checks passed at both levels, and
 ``make check-faults``, ``make check-faults-flat`` and
 ``make check-faults-power`` refused every fault.
 
+Hand-off
+--------
+
+``make handoff`` on the closing run's databases wrote every view of both
+levels in 3 minutes 50 seconds (``HANDOFF PASS``): databases, GDS, DEF,
+abstracts with their supply pins on M6 (partition) and M9 (top), timing
+views at SS, TT and FF each from a session of its own, SPEF, netlists,
+constraints of both modes and the clock reports. It ran beside the
+partition's release run.
+
 CI
 --
 
