@@ -63,13 +63,19 @@
        read_flit <= '0;
        read_gray <= '0;
        read_count <= '0;
-@@ -181,13 +192,13 @@
+@@ -179,15 +190,17 @@
+   );
+ 
    // Pointer rules
++  // Check a Gray step only at edges after a release. A side whose clock was stopped through the
++  // reset clears its pointer on the edge before the release.
    assert property (@(posedge write_clk) disable iff (!write_unit_n)
-     $countones(write_gray ^ $past(write_gray)) <= 1);
+-    $countones(write_gray ^ $past(write_gray)) <= 1);
 -  assert property (@(posedge read_clk) disable iff (!read_unit_n)
+-    $countones(read_gray ^ $past(read_gray)) <= 1);
++    write_unit_n |-> $countones(write_gray ^ $past(write_gray)) <= 1);
 +  assert property (@(posedge read_clk) disable iff (!read_reset_n)
-     $countones(read_gray ^ $past(read_gray)) <= 1);
++    read_reset_n |-> $countones(read_gray ^ $past(read_gray)) <= 1);
    assert property (@(posedge write_clk) disable iff (!write_unit_n)
      (write_accept && write_beat == 3'd0) |-> (write_free != 4'd0));
    assert property (@(posedge write_clk) disable iff (!write_unit_n)
