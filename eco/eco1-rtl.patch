@@ -1,17 +1,36 @@
 --- a/rtl/icp_fabric_fifo.sv
 +++ b/rtl/icp_fabric_fifo.sv
-@@ -44,6 +44,7 @@
+@@ -42,8 +42,10 @@
+   endfunction
+ 
    logic             unit_rst_n;
++  logic             write_release_n;
    logic             write_unit_n;
    logic             read_unit_n;
 +  logic             read_reset_n;
    logic             read_back;
    logic             read_back_write;
    logic             write_back_read;
-@@ -74,9 +75,19 @@
+@@ -62,9 +64,13 @@
+   // Reset both sides when either domain resets
+   assign unit_rst_n = write_rst_n & read_rst_n;
+ 
++  // Release the write side after the read side's synchronizer. A read clock that was stopped through
++  // the whole reset clears the read pointer only once it runs again.
++  assign write_release_n = unit_rst_n & read_unit_n;
++
+   icp_reset_sync u_write_reset (
+     .clk(write_clk),
+-    .rst_n_in(unit_rst_n),
++    .rst_n_in(write_release_n),
+     .rst_n_out(write_unit_n)
+   );
+ 
+@@ -74,11 +80,23 @@
      .rst_n_out(read_unit_n)
    );
  
+-  // Hold the writer off until the reader has finished a flit it started before the reset
 +  // Assert the read side's reset on a read_clk edge as well, so that the head pointer, the ready
 +  // register and read_alive take it together. The reset asserted at once can reach them in
 +  // different cycles near an edge.
@@ -22,14 +41,19 @@
 +    .q(read_reset_n)
 +  );
 +
-   // Hold the writer off until the reader has finished a flit it started before the reset
++  // Hold the writer off until the reader has finished a flit it started before the reset, and ready
++  // until a cycle after the write side is seen out of reset. A write clock stopped through the reset
++  // clears its pointer on the edge before the release, and the count lags that pointer by a cycle.
    always_ff @(posedge read_clk) begin
 -    if (!read_unit_n) begin
 +    if (!read_reset_n) begin
        read_back <= 1'b0;
-     end else if (!read_hold) begin
+-    end else if (!read_hold) begin
++    end else if (!read_hold && write_back_read) begin
        read_back <= 1'b1;
-@@ -92,13 +103,13 @@
+     end
+   end
+@@ -92,13 +110,13 @@
  
    icp_sync u_write_back_sync (
      .clk(read_clk),
@@ -45,7 +69,7 @@
    assign read_ready = read_back & write_back_read;
  
    // Write beats; publish the pointer once per whole flit
-@@ -144,7 +155,7 @@
+@@ -144,7 +162,7 @@
    for (genvar k = 0; k < 4; k++) begin : g_write_gray
      icp_sync u_sync (
        .clk(read_clk),
@@ -54,7 +78,7 @@
        .d(write_gray[k]),
        .q(write_gray_read[k])
      );
-@@ -156,7 +167,7 @@
+@@ -156,7 +174,7 @@
  
    // Count whole flits a cycle late, which only hides a flit published in the last cycle
    always_ff @(posedge read_clk) begin
@@ -63,7 +87,7 @@
        read_flit <= '0;
        read_gray <= '0;
        read_count <= '0;
-@@ -179,15 +190,17 @@
+@@ -179,15 +197,17 @@
    );
  
    // Pointer rules
