@@ -1,6 +1,6 @@
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -315,10 +315,16 @@
+@@ -315,10 +315,22 @@
  
  Each reset is active low, asserted asynchronously and released through a
  two-stage synchronizer. Every other flip-flop has a synchronous reset or none,
@@ -16,25 +16,34 @@
 +register groups enters reset on one clock edge. Elsewhere a split of one cycle
 +does no harm (*Taormina-ICP design review*, "Findings during implementation").
 +Each crossing resets as a unit, so that no interface accepts a transfer while
-+the logic behind it is in reset. What a reset of one domain alone does is given
-+in *Taormina-ICP interface*, "Resets".
++the logic behind it is in reset. The center side of a fabric FIFO can have its
++clock stopped through a whole reset (``frst_n`` in SLEEP), and its registers
++then take the reset only when the clock runs again. The write side of each
++fabric FIFO is therefore released only after the read side's synchronizer has
++released, and the read side turns ready a cycle after it has seen the write
++side out of reset, because its flit count lags the synchronized write pointer
++by a cycle. What a reset of one domain alone does is given in *Taormina-ICP
++interface*, "Resets".
  
  .. list-table:: Modes
     :header-rows: 1
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -794,7 +794,9 @@
+@@ -794,7 +794,12 @@
  ------
  
  Each reset is asserted asynchronously and released through a two-stage
 -synchronizer in each domain that uses it.
 +synchronizer in each domain that uses it. The read sides of the fabric FIFOs
 +and both sides of the AHB-Lite crossing take it through two more stages, so
-+that each of their register groups enters reset on one clock edge.
++that each of their register groups enters reset on one clock edge. The write
++side of each fabric FIFO is released only after its read side's synchronizer
++has released, and the read side turns ready a cycle after it sees the write
++side out of reset.
  
  .. list-table::
     :header-rows: 1
-@@ -818,12 +820,14 @@
+@@ -818,18 +823,87 @@
         has requested but not yet been granted when the reset reaches lclk is
         lost with the FIFO. A flit already granted is sent whole.
  
@@ -54,8 +63,15 @@
 +is dropped with its flit.
  
  A reset must stay asserted for at least 4 cycles of every clock of the
- domains that it resets, including the other sides of their crossings.
-@@ -833,3 +837,64 @@
+-domains that it resets, including the other sides of their crossings.
++domains that it resets, including the other sides of their crossings. The
++center clock is the exception in SLEEP, where it is stopped. ``frst_n`` may be
++asserted and released in SLEEP, and both fabric FIFOs then finish their reset
++when WAKE starts the center clock again. Until then ``fab_in_ready`` and
++``fab_out_valid`` stay 0.
+ 
+ While a side is in reset, or the other side of its crossing is, the interface
+ is not ready: ``fab_in_ready`` and ``fab_out_valid`` are 0 and an AHB-Lite
  transfer gets ``hreadyout = 0`` until the crossing is out of reset. A transfer
  may be offered in the first cycle after a reset ends, and is taken once the
  interface is ready.
@@ -80,11 +96,11 @@
 +   * - ``fab_in_ready``
 +     - ``lrst_n``
 +     - 2 edges
-+     - 10 edges
++     - 12 edges
 +   * - ``fab_in_ready``
 +     - ``frst_n``
 +     - 2 edges
-+     - 10 edges, counted from no earlier than 16 lclk cycles after the
++     - 12 edges, counted from no earlier than 16 lclk cycles after the
 +       assertion, because the injection path first finishes a flit that it was
 +       reading
 +   * - ``fab_out_valid``
@@ -116,7 +132,9 @@
 +eco1-bench``) ``fab_in_ready`` is 0 after 1 edge, and after 2 where the run
 +delays the reset at the fabric input's registers. ``fab_out_valid`` is 0 after
 +3 edges after ``lrst_n`` and after 1 after ``frst_n``. ``fab_in_ready`` is 1
-+again 7 edges after ``lrst_n`` is released and at most 11 after ``frst_n``, a
++again 9 edges after ``lrst_n`` is released and at most 11 after ``frst_n``, a
 +cut flit resumes 7 edges after ``lrst_n``, and a read of ID offered in the
 +first cycle after the release ends after 14 fclk cycles for ``lrst_n`` and 15
-+for ``frst_n``.
++for ``frst_n``. After an ``lrst_n`` of the minimum length (top bench
++``test=reset_first_access``) ``fab_in_ready`` is 1 again after at most 10
++edges.
