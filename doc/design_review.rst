@@ -11,7 +11,8 @@ put the partition's supply pins on M7 straps (run 11), which read the plan,
 the change, both grids and that run's record. Rows 26 to 34 come from a review
 of the reset ECO (the patches in ``eco/``), which worked reset cases through
 the patched RTL cycle by cycle on lclk, fclk, the center clock and each rxclk,
-and added a run for each case that the benches did not cover. Faults and gaps
+and added a run for each case that the benches did not cover. Row 35 is the
+case that the fix of rows 30 and 31 adds. Faults and gaps
 found later, by the benches, the layout runs or by reading the RTL, are listed
 after the table.
 
@@ -357,30 +358,41 @@ of the passing run.
        11 ps past an fclk edge, ``fab_out`` delivered 16 stale copies of
        flits that had already left.
      - high
-     - None yet. The patch neither causes nor changes this, and the frozen
-       RTL fails the same run. A reset cannot last 4 cycles of a stopped
-       clock, and the interface does not exclude ``frst_n`` in SLEEP. Either
-       the interface forbids it, or the RTL keeps the center gate open while
-       a fabric FIFO's unit reset is pending, or holds each FIFO side in reset
-       until it has seen the other side's reset.
+     - The ECO patch makes each fabric FIFO reset as a unit with a handshake.
+       Its write side's reset synchronizer takes the unit reset ANDed with
+       the read side's synchronized reset, so the write side leaves reset
+       only after the read side's synchronizer has released, and the read
+       side sets its ready only a cycle after it has seen the write side out
+       of reset. In SLEEP the ingress write side now stays in reset until
+       WAKE, and the egress count is fresh when ready rises. That is two
+       gates per FIFO and no flip-flop. Keeping the center gate open while a
+       fabric FIFO reset is pending was not taken: it needs a synchronizer of
+       ``frst_n`` on lclk and a gate on the enable's one-cycle path, and
+       ``frst_n`` in SLEEP would still have to last until the center side has
+       taken it. The interface now says what ``frst_n`` in SLEEP does
+       (*Taormina-ICP interface*, "Resets").
      - top bench ``test=reset_stopped_clock``, parts ``fabric_sleep``
        (``make eco1-bench``)
-     - open; fails at bca28a7 (the FIFO's ``write_free <= 8`` assertion 182
-       times, 16 stale flits on ``fab_out``)
+     - passed at 129bd12: no failure in any part, and the restart 11 ps after
+       an fclk edge with 5 flits counted in the egress FIFO delivers no
+       stale flit. It failed at bca28a7 (the FIFO's ``write_free <= 8``
+       assertion 182 times, 16 stale flits on ``fab_out``)
    * - 31
      - The same, with the fabric input's reset synchronizer resolving the
        release of ``frst_n`` one fclk edge after the ingress FIFO's write
        side, so that the write side is ready before the fabric input has seen
        the sequencer's stop again.
      - medium
-     - None yet. ``fab_in_ready`` is 1 for 8 fclk edges in SLEEP, and a whole
-       flit enters after STOP. It waits in the FIFO, can be looked up after
-       WAKE while software is still reloading the route table, and leaves
-       after RESTART. The frozen RTL fails alike. A fix of row 30 that holds
-       the write side in reset until the read side has reset covers it.
+     - The fix of row 30. Before it, ``fab_in_ready`` was 1 for 8 fclk edges
+       in SLEEP, and a whole flit entered after STOP. It waited in the FIFO,
+       could be looked up after WAKE while software was still reloading the
+       route table, and left after RESTART. The frozen RTL fails alike. The
+       ingress write side now stays in reset until WAKE, so ``fab_in_ready``
+       stays 0 in SLEEP whichever edge the fabric input's synchronizer
+       releases on.
      - top bench ``test=reset_stopped_clock``, part ``fabric_sleep_late``
        (``make eco1-bench``)
-     - open; fails at bca28a7 (8 failures)
+     - passed at 129bd12 with no failure; it failed at bca28a7 (8 failures)
    * - 32
      - ``phy3_rx_rst_n`` asserted and released in GATED, where the
        partition's recovered and link clocks are stopped, and ``lrst_n``
@@ -393,25 +405,34 @@ of the passing run.
        register group takes it.
      - top bench ``test=reset_stopped_clock``, parts ``rx_gated`` and
        ``link_sleep`` (``make eco1-bench``)
-     - passed at bca28a7, in a run that fails on rows 30 and 31
+     - passed at bca28a7, in a run that failed on rows 30 and 31, and at
+       129bd12
    * - 33
      - Resets shorter than the minimum, 0.3 to 0.9 ns at 16 phases. Because
        the read sides now enter reset two edges after the write sides, a
        fabric FIFO's write side can leave reset before its read side has
        entered it.
      - low
-     - None. With the fabric held in reset for 6 cycles every flit arrives,
-       but the FIFOs' ``write_free <= 8`` assertion fails 5 times, the
-       injection path's lookup slot differs from the FIFO head while ready is
-       high 5 times, and the Gray step assertions fail 32 times, where the
-       frozen RTL fails the Gray step assertions alone. Where the fabric sees
-       the same pulse, its next flit meets a ``fab_in_ready`` still high from
-       before the reset, and on both RTLs unknown route lookups then keep 120
-       flits from ever arriving. Pulses of 1.0 ns and longer passed at 16
-       phases on both in a scratch run. The interface's minimum stands, and
-       it could say what a shorter pulse does.
+     - None for the pulse itself. With the fabric held in reset for 6 cycles
+       every flit arrives, but the FIFOs' ``write_free <= 8`` assertion
+       failed 5 times and the injection path's lookup slot differed from the
+       FIFO head while ready was high 5 times. Where the fabric sees the same
+       pulse, its next flit meets a ``fab_in_ready`` still high from before
+       the reset, and on both RTLs unknown route lookups then keep 120 flits
+       from ever arriving. Pulses of 1.0 ns and longer passed at 16 phases on
+       both in a scratch run. The fix of row 30 removes the FIFO part at no
+       cost: a write side now leaves reset only after its read side's
+       synchronizer has released, and no FIFO assertion fails in the first
+       two parts. The lookup slot failures (5) and the unknown lookups in
+       part ``fabric_pin`` remain, and that part now also delivers 2
+       misframed flits on ``fab_out`` amid the unknowns. The 32 Gray step
+       failures came from the assertions themselves (see the findings
+       below). The interface's minimum stands, and it could say what a
+       shorter pulse does.
      - top bench ``test=reset_short`` (``make eco1-bench``)
-     - open; fails at bca28a7, as on the frozen RTL
+     - open; fails at 129bd12 (lookup slot assertion 5 times in part
+       ``link``, 120 flits lost in part ``fabric_pin``), and at bca28a7 as on
+       the frozen RTL
    * - 34
      - An AHB-Lite write whose request has crossed to lclk when ``frst_n`` is
        asserted. The patched lclk side goes on serving for 2 or 3 lclk
@@ -423,6 +444,28 @@ of the passing run.
        free.
      - by reasoning only
      - open
+   * - 35
+     - The fix of rows 30 and 31 on the patched RTL. Each fabric FIFO's write
+       side now takes its release from the read side's reset synchronizer,
+       through a gate from the read clock into the write side's synchronizer,
+       and the read side's ready waits for the write side. After a release
+       ``fab_in_ready`` rises 2 fclk edges later than before: 9 edges after
+       ``lrst_n`` (7 before) and 10 after a minimum-length ``lrst_n`` (8
+       before), against the interface's former bound of 10. ``frst_n`` in
+       SLEEP keeps both fabric FIFOs not ready until WAKE.
+     - not a fault
+     - None in the RTL. The gate only releases: the read side's synchronizer
+       clears with the unit reset, so it never asserts a reset alone. A late
+       resolution of the write side's first stage delays the release by one
+       edge. The interface's bound on ``fab_in_ready`` after a release is now
+       12 edges (*Taormina-ICP interface*, "Reset timing at the ports"), and
+       the reference model's with it, which keeps the margin of two edges.
+       Release bounds of the other ports are unchanged.
+     - every run of ``make eco1-bench``; the new crossing by reasoning only
+     - passed at 129bd12 in zero-delay simulation, 29 of 30 runs
+       (``test=reset_short`` fails as row 33 gives). Sign-off's crossing and
+       timing checks have not been run on a patched netlist, and no run
+       resolves the new stage late
 
 Findings during implementation
 ------------------------------
@@ -636,4 +679,17 @@ fixed.
        at a start (by reasoning).
      - none; the bars of the mutant check allow for them
      - open, no test can tell them apart at the ports
+   * - The fabric FIFOs' Gray step assertions fired at the release edge of a
+       side that takes its reset at two edges only: a side whose clock was
+       stopped through the reset (the center side in SLEEP, 9 times in
+       ``test=reset_stopped_clock``) and a side that a pulse below the
+       minimum reaches (32 times in ``test=reset_short``). Such a side clears
+       its pointer at the first edge and is released at the second, and
+       ``disable iff`` takes the reset's value after the edge, so the
+       assertion compared the cleared pointer with the one from before the
+       reset.
+     - Each Gray step assertion checks only at edges where its side was out
+       of reset before the edge. A two-bit step planted in operation on each
+       pointer still fails them (a scratch run of ``test=workload``).
+     - fixed in the ECO patch at 29b518f
 
