@@ -264,6 +264,19 @@ the four-state check and the floorplan checks passed at both levels, and
 ``make check-faults``, ``make check-faults-flat`` and
 ``make check-faults-power`` refused every fault.
 
+Release runs
+------------
+
+``make release-signoff`` ran ``signoff run --release`` on the closing run's
+databases, each level into a folder of its own, at 14 jobs::
+
+    SIGNOFF PASS icp_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS taormina_icp: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The partition's run took 13 minutes and the top's 2 hours 25 minutes. Each compared its
+figures with those that the closing run had recorded (``record``), and
+nothing stood open in ``signoff/pending``.
+
 Hand-off
 --------
 
