@@ -9,7 +9,6 @@ include scripts/bumps.mk
 include scripts/flat.mk
 include scripts/power.mk
 include scripts/handoff.mk
-include scripts/eco1.mk
 .DEFAULT_GOAL := all
 
 # Sources
@@ -403,3 +402,6 @@ ci-sources-top:
 
 clean:
 	rm -rf $(PORT) $(TOP) $(STAMPS)
+
+# The reset ECO, which reads the variables above
+include scripts/eco1.mk
