@@ -8,7 +8,7 @@ ECO1_SOURCES = rtl tb designs models doc
 ECO1_SCRIPTS = scripts/eco1_bench.sh scripts/cell_models.sh
 ECO1_TOP_SOURCES = $(patsubst rtl/%,$(ECO1)/patched/rtl/%,$(TOP_SOURCES))
 
-.PHONY: eco1-copies eco1-fault eco1-bench check-faults-eco1 eco1-synth eco1-top eco1-design
+.PHONY: eco1-copies eco1-fault eco1-bench check-faults-eco1 eco1-synth eco1-top eco1-design signoff-eco1
 
 # Copy the frozen sources and apply patches
 # $(1) copy, $(2) patches
@@ -84,3 +84,7 @@ check-faults-eco1: $(ECO1)/copies.done $(ECO1_SCRIPTS)
 	@grep -E '^  test=reset_split_fault: FAIL' $(ECO1_FAULTS)/bench.log
 	@grep -E '^ECO1 BENCH FAIL: 4 of 30 runs' $(ECO1_FAULTS)/bench.log
 	@echo "Every fault refused"
+
+# Sign-off of the ECO's top, against release 1.1's routed top as its start
+signoff-eco1: eco1-top eco1-design $(PORT_FINAL_VIEWS) bump-sources
+	signoff run signoff/taormina_icp_eco1.toml -j $(SIGNOFF_JOBS) --record
