@@ -81,10 +81,12 @@ Each with ``--only`` and an output folder of its own; none is a whole run.
 - ``crossings``: PASS, 7 of 7 items, with the read sides' reset
   synchronizer outputs added to the reset entry (they now reach the write
   sides' reset synchronizers through the release gates).
-- ``frozen``: the first run stopped, as sign-off's reader refused the start
-  database's schema (0.139 against its 0.129); the start is now the DEF of
-  1.1's routed top. Its second run and ``slack`` had not ended when this
-  record was written.
+- ``frozen``: PASS, 5 of 5 items (ports, pins, pin order, outline,
+  placement), 319 s: cells_added 21, cells_removed 0, cells_resized 0,
+  cells_moved 0, nets_rerouted 36. A first run had stopped, as sign-off's
+  reader refused the start database's schema (0.139 against its 0.129); the
+  start is the DEF of 1.1's routed top.
+- ``slack`` had not ended when this record was written.
 
 Not done
 --------
