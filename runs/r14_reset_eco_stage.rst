@@ -86,7 +86,10 @@ Each with ``--only`` and an output folder of its own; none is a whole run.
   cells_moved 0, nets_rerouted 36. A first run had stopped, as sign-off's
   reader refused the start database's schema (0.139 against its 0.129); the
   start is the DEF of 1.1's routed top.
-- ``slack`` had not ended when this record was written.
+- ``slack``: PASS, 42 of 42 items, 621 s. Sign-off's slack on the ECO's top
+  (ps), with release 1.1's from run 13's closing run in brackets: func setup
+  +76.58 SS (+76.51), +257.44 FF (+257.52); hold +19.34 SS (+19.34),
+  +5.35 FF (+5.39); shift setup +418.04 SS (+418.19), +665.97 FF (+666.06).
 
 Not done
 --------
