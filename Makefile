@@ -390,7 +390,8 @@ ci:
 ci-port:
 	$(MAKE) -j 1 ci-checks TOP_PORT_VIEWS=$(PORT)/views
 
-ci-checks: ci-sources-port place-port check-port equiv-placed-port early-port check-xprop check-scan-port early-top
+ci-checks: ci-sources-port eco1-bench check-faults-eco1 place-port check-port equiv-placed-port early-port check-xprop \
+  check-scan-port early-top
 
 ci-sources-port:
 	mkdir -p $(BUILD)

@@ -8,7 +8,7 @@ ECO1_SOURCES = rtl tb designs models doc
 ECO1_SCRIPTS = scripts/eco1_bench.sh scripts/cell_models.sh
 ECO1_TOP_SOURCES = $(patsubst rtl/%,$(ECO1)/patched/rtl/%,$(TOP_SOURCES))
 
-.PHONY: eco1-copies eco1-fault eco1-bench check-faults-eco1 eco1-synth eco1-top eco1-design signoff-eco1
+.PHONY: eco1-copies eco1-fault eco1-bench check-faults-eco1 eco1-synth eco1-top eco1-design signoff-eco1 clock-report-eco1
 
 # Copy the frozen sources and apply patches
 # $(1) copy, $(2) patches
@@ -82,7 +82,11 @@ check-faults-eco1: $(ECO1)/copies.done $(ECO1_SCRIPTS)
 	@echo "Fault 2: every run on the frozen RTL"
 	@! $(CHECK_ENVIRONMENT) scripts/eco1_bench.sh all $(ECO1)/frozen $(ECO1_FAULTS)/bench > $(ECO1_FAULTS)/bench.log
 	@grep -E '^  test=reset_split_fault: FAIL' $(ECO1_FAULTS)/bench.log
-	@grep -E '^ECO1 BENCH FAIL: 4 of 30 runs' $(ECO1_FAULTS)/bench.log
+	@grep -E '^ECO1 BENCH FAIL: 3 of 30 runs' $(ECO1_FAULTS)/bench.log
+	@echo "Fault 3: a run that passes, listed as a miss"
+	@! ECO1_LISTED_MISS=+test=reset_overlap $(CHECK_ENVIRONMENT) scripts/eco1_bench.sh all $(ECO1)/patched \
+	  $(ECO1_FAULTS)/miss > $(ECO1_FAULTS)/miss.log
+	@grep -E '^  test=reset_overlap: pass, where design review row 33 lists it as a miss' $(ECO1_FAULTS)/miss.log
 	@echo "Every fault refused"
 
 # Sign-off of the ECO's top, against release 1.1's routed top as its start

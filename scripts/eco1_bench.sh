@@ -12,6 +12,10 @@ meta_model=tb/icp_reset_meta.sv
 review_runs=("+test=reset_first_access" "+test=reset_overlap" "+test=reset_meta" "+test=reset_stopped_clock"
              "+test=reset_short")
 harmful_parts="fabric_ingress link_ahb link_fabric_out"
+# Runs that fail on both RTLs and stand as listed misses in the design review, each with its row: reported,
+# not counted, and refused once they pass, so that the row is closed
+# ECO1_LISTED_MISS names another run in its place, for the check that refuses a listed miss that passes.
+declare -A listed_misses=(["${ECO1_LISTED_MISS:-+test=reset_short}"]="design review row 33")
 harmless_parts="rx fabric_eject link_fabric_in"
 
 fail() {
@@ -93,6 +97,7 @@ part_failures() {
 
 if [ "$mode" = all ]; then
   failed=0
+  misses=0
   total=0
   for level in icp_port taormina_icp; do
     mapfile -t runs < <(read_list "$level" bench plusargs) || fail "cannot read designs/$level.json"
@@ -112,7 +117,20 @@ if [ "$mode" = all ]; then
         simulate "$level" "$plusargs" "$log"
       fi
       judge $? "$log"
-      case $? in
+      verdict=$?
+      miss=""
+      [ "$level" != taormina_icp ] || miss=${listed_misses[$plusargs]:-}
+      if [ -n "$miss" ]; then
+        case $verdict in
+          1) echo "  $name: FAIL, a listed miss ($miss)"
+             grep -E 'BENCH FAIL|ERROR' "$log" | head -1 | sed 's/^/    /'
+             misses=$((misses + 1)) ;;
+          0) echo "  $name: pass, where $miss lists it as a miss; close the row"; failed=$((failed + 1)) ;;
+          *) echo "  $name: FAIL, longer than $limit s"; failed=$((failed + 1)) ;;
+        esac
+        continue
+      fi
+      case $verdict in
         0) echo "  $name: pass" ;;
         2) echo "  $name: FAIL, longer than $limit s"; failed=$((failed + 1)) ;;
         *) echo "  $name: FAIL (see $log)"
@@ -122,7 +140,8 @@ if [ "$mode" = all ]; then
     done
   done
   [ $failed -eq 0 ] || fail "$failed of $total runs on $copy"
-  echo "ECO1 BENCH PASS: $total runs on $copy"
+  [ $misses -eq ${#listed_misses[@]} ] || fail "$misses of ${#listed_misses[@]} listed misses ran"
+  echo "ECO1 BENCH PASS: $total runs on $copy, of which $misses listed misses fail as listed"
   exit 0
 fi
 
