@@ -16,6 +16,9 @@ CHECK_PORT_NETLIST ?= $(BUILD)/icp_port/placed.v
 CHECK_TOP_NETLIST ?= $(BUILD)/taormina_icp/placed.v
 CHECK_PORT_DEF ?= $(BUILD)/icp_port/placed.def
 CHECK_TOP_DEF ?= $(BUILD)/taormina_icp/placed.def
+# Synthesized netlists, for the unknown-output check
+CHECK_PORT_SYNTH ?= $(BUILD)/icp_port/synth/icp_port.v
+CHECK_TOP_SYNTH ?= $(BUILD)/taormina_icp/synth/taormina_icp.v
 
 # Sources and models for simulation
 CELL_MODELS = $(CHECK_KIT)/verilog/stdcell
@@ -41,9 +44,8 @@ check-scan-top: $(CHECK_TOP_NETLIST) $(CHECK_PORT_NETLIST) $(MACRO_MODELS) $(SCA
 	@$(CHECK_ENVIRONMENT) scripts/scan_shift.sh top $(CHECKS)/scan_top $(CHECK_TOP_NETLIST) $(CHECK_PORT_NETLIST)
 
 # No unknown control output after reset, on the RTL and the synthesized netlists
-check-xprop: $(BUILD)/icp_port/synth/icp_port.v $(BUILD)/taormina_icp/synth/taormina_icp.v $(RTL_SOURCES) \
-  $(MACRO_MODELS) $(XPROP_SCRIPTS)
-	@$(CHECK_ENVIRONMENT) scripts/xprop.sh $(CHECKS)/xprop $(BUILD)/icp_port/synth/icp_port.v $(BUILD)/taormina_icp/synth/taormina_icp.v
+check-xprop: $(CHECK_PORT_SYNTH) $(CHECK_TOP_SYNTH) $(RTL_SOURCES) $(MACRO_MODELS) $(XPROP_SCRIPTS)
+	@$(CHECK_ENVIRONMENT) scripts/xprop.sh $(CHECKS)/xprop $(CHECK_PORT_SYNTH) $(CHECK_TOP_SYNTH)
 
 # Partition bench at every receive FIFO depth that the interface allows, outside CI
 BENCH_DEPTHS = 6 7 8
@@ -61,7 +63,7 @@ check-slvt: $(CHECK_PORT_DEF) $(CHECK_TOP_DEF) $(BUILD)/icp_port/views/icp_port.
 # Each check on a faulty copy of its input, which it must refuse for the stated reason
 FAULTS = $(CHECKS)/faults
 check-faults: $(CHECK_PORT_NETLIST) $(CHECK_PORT_DEF) $(CHECK_TOP_DEF) $(BUILD)/icp_port/synth/icp_port.v \
-  $(BUILD)/taormina_icp/synth/taormina_icp.v scripts/netlist_fault.tcl $(SCAN_SCRIPTS) $(XPROP_SCRIPTS) scripts/slvt_share.tcl
+  $(CHECK_TOP_SYNTH) scripts/netlist_fault.tcl $(SCAN_SCRIPTS) $(XPROP_SCRIPTS) scripts/slvt_share.tcl
 	@rm -rf $(FAULTS) && mkdir -p $(FAULTS)
 	@tclsh scripts/scan_chains.tcl $(CHECK_PORT_NETLIST) icp_port $(FAULTS)/icp_port.chains > $(FAULTS)/trace.log
 	@echo "Fault 1: chain 1 breaks in shift"
@@ -78,7 +80,7 @@ check-faults: $(CHECK_PORT_NETLIST) $(CHECK_PORT_DEF) $(CHECK_TOP_DEF) $(BUILD)/
 	@grep -E 'scan flops are on no chain' $(FAULTS)/swap.log
 	@echo "Fault 4: csr_ack has no reset"
 	@tclsh scripts/netlist_fault.tcl $(BUILD)/icp_port/synth/icp_port.v $(FAULTS)/reset.v reset csr_ack
-	@! $(CHECK_ENVIRONMENT) scripts/xprop.sh $(FAULTS)/xprop $(FAULTS)/reset.v $(BUILD)/taormina_icp/synth/taormina_icp.v > $(FAULTS)/reset.log
+	@! $(CHECK_ENVIRONMENT) scripts/xprop.sh $(FAULTS)/xprop $(FAULTS)/reset.v $(CHECK_TOP_SYNTH) > $(FAULTS)/reset.log
 	@grep -E 'Unknown output: csr_ack' $(FAULTS)/reset.log
 	@echo "Fault 5: every placed cell SLVT"
 	@sed -E '/^COMPONENTS/,/^END COMPONENTS/s/(_ASAP7_75t_)(R|L) /\1SL /' $(CHECK_PORT_DEF) > $(FAULTS)/slvt.def

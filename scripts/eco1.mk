@@ -63,6 +63,16 @@ $(ECO1_TOP)/final.def $(ECO1_TOP)/final.gds &: $(STAMPS)/eco1-top.hash
 	cp $(ECO1_TOP_RESULTS)/6_final.gds $(ECO1_TOP)/final.gds
 	$(call picture,taormina_icp,$(ECO1_TOP)/final.def,$(ECO1_TOP)/taormina_icp.png)
 
+# Clock arrival reports of the ECO's routed top, as for the top of release 1.1
+ECO1_CLOCK_REPORTS = $(ECO1_TOP)/clock_slow.txt $(ECO1_TOP)/clock_fast.txt
+clock-report-eco1: $(ECO1_CLOCK_REPORTS)
+$(ECO1_TOP)/clock_%.txt: $(ECO1_TOP)/final.def $(PORT)/clock_%.txt constraints/taormina_icp.func.sdc \
+  constraints/taormina_icp.sdc scripts/clock_report.tcl
+	$(call flow_script,taormina_icp,scripts/clock_report.tcl,eco1_clock_report_$*,FLOW_VARIANT=eco1 CORNERS=$* \
+	  CLOCK_REPORT_DB=$(abspath $(ECO1_TOP)/final.odb) CLOCK_REPORT_SDC=$(abspath constraints/taormina_icp.func.sdc) \
+	  CLOCK_REPORT_SPEF=$(abspath $(ECO1_TOP)/after.spef) CLOCK_REPORT_PARTITIONS="icp_port $(abspath $(PORT)/clock_$*.txt)" \
+	  CLOCK_REPORT_OUT=$(abspath $@))
+
 # Split run on the frozen RTL, which the planted fault must fail where the ECO applies
 eco1-fault: $(ECO1)/copies.done $(ECO1_SCRIPTS)
 	@$(CHECK_ENVIRONMENT) scripts/eco1_bench.sh fault $(ECO1)/frozen $(ECO1)/fault

@@ -2,16 +2,13 @@
 """Design file of the patched top for sign-off.
 
 Reads the patched copy's design file and writes it with every path counted from the project's root, so
-that sign-off reads the patched RTL, bench and model. The reset review's runs that need no file beyond
-the bench join the bench's runs.
+that sign-off reads the patched RTL, bench and model. The bench keeps the frozen design's twelve runs,
+which is as many as sign-off takes; the reset review's runs are run by the ECO's own bench script.
 """
 import json
 import os
 import sys
 
-# Runs of the reset review that the bench runs alone; the others compile a file that reaches inside the
-# design, and run in the ECO's own bench script
-REVIEW_RUNS = ["+test=reset_first_access", "+test=reset_overlap"]
 PATH_KEYS = ("files", "inc", "data")
 
 
@@ -49,10 +46,6 @@ def main():
     flow = design.get("flow") or {}
     if "config" not in flow or "sdc" not in flow:
         fail(f"{source} has no flow configuration")
-    for run in REVIEW_RUNS:
-        if run in bench["plusargs"]:
-            fail(f"{run} is already a run of {source}")
-        bench["plusargs"].append(run)
 
     os.makedirs(os.path.dirname(out) or ".", exist_ok=True)
     with open(out, "w") as handle:
