@@ -8,7 +8,7 @@ ECO1_SOURCES = rtl tb designs models doc
 ECO1_SCRIPTS = scripts/eco1_bench.sh scripts/cell_models.sh
 ECO1_TOP_SOURCES = $(patsubst rtl/%,$(ECO1)/patched/rtl/%,$(TOP_SOURCES))
 
-.PHONY: eco1-copies eco1-fault eco1-bench check-faults-eco1 eco1-synth eco1-top eco1-design signoff-eco1 clock-report-eco1
+.PHONY: eco1-copies eco1-fault eco1-bench check-faults-eco1 eco1-synth eco1-top eco1-design signoff-eco1 clock-report-eco1 doc-picture
 
 # Copy the frozen sources and apply patches
 # $(1) copy, $(2) patches
@@ -62,6 +62,10 @@ $(ECO1_TOP)/final.def $(ECO1_TOP)/final.gds &: $(STAMPS)/eco1-top.hash
 	$(call layout,taormina_icp,FLOW_VARIANT=eco1 do-gds ADDITIONAL_GDS=$(abspath $(PORT)/eco/final.gds))
 	cp $(ECO1_TOP_RESULTS)/6_final.gds $(ECO1_TOP)/final.gds
 	$(call picture,taormina_icp,$(ECO1_TOP)/final.def,$(ECO1_TOP)/taormina_icp.png)
+
+# The README's picture: the ECO's routed top, scaled to 1,000 pixels (outside make signoff)
+doc-picture: $(ECO1_TOP)/final.gds
+	convert $(ECO1_TOP)/taormina_icp.png -resize 1000x doc/layout.png
 
 # Clock arrival reports of the ECO's routed top, as for the top of release 1.1
 ECO1_CLOCK_REPORTS = $(ECO1_TOP)/clock_slow.txt $(ECO1_TOP)/clock_fast.txt
