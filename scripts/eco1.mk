@@ -49,6 +49,7 @@ $(ECO1)/synth/taormina_icp.v: $(STAMPS)/eco1-synth.hash
 ECO1_TOP = $(ECO1)/top
 ECO1_TOP_RESULTS = $(TOP)/flow/results/asap7/taormina_icp/eco1
 eco1-top: $(ECO1_TOP)/final.gds
+$(TOP_ECO)/final.odb: $(TOP_ECO)/final.def ;
 $(STAMPS)/eco1-top.hash: $(TOP_ECO)/final.def $(TOP_ECO)/final.odb $(ECO1)/synth/taormina_icp.v $(PORT)/eco/final.gds \
   flow/taormina_icp/config.mk flow/scripts/reset_eco.tcl flow/scripts/route_eco.tcl $(wildcard constraints/taormina_icp*.sdc)
 $(ECO1_TOP)/final.def $(ECO1_TOP)/final.gds &: $(STAMPS)/eco1-top.hash
