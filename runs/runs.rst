@@ -263,3 +263,38 @@ area in um2. A dash means that the stage was not reached.
      - 0
      - 316,327
      - r13_memory_grid_and_release_1_1
+   * - 14
+     - taormina_icp
+     - 3cf0a05
+     - reset ECO's edit and repair stages on release 1.1's routed top,
+       sign-off checks in runs of their own
+     - +76.6 (sign-off)
+     - 0
+     - +5.35 (sign-off)
+     - -
+     - 0
+     - 316,327
+     - r14_reset_eco_stage
+   * - 15
+     - icp_port
+     - 1d71a63
+     - closing run of release 1.2, whole sign-off (the partition as in
+       release 1.1)
+     - +4.78 (sign-off)
+     - 0
+     - +0.67 (sign-off)
+     - -
+     - 0
+     - 14,783
+     - r15_release_1_2
+   * - 15
+     - taormina_icp
+     - 1d71a63
+     - closing run of release 1.2, reset ECO, whole sign-off
+     - +76.6 (sign-off)
+     - 0
+     - +5.35 (sign-off)
+     - -
+     - 0
+     - 316,327
+     - r15_release_1_2

@@ -32,3 +32,21 @@ taormina_icp,setup_slack_ns,0.07651
 taormina_icp,synth_cells,30228
 taormina_icp,timed_endpoints,41860
 taormina_icp,wire_length_um,2.36915e+06
+taormina_icp_eco1,bench_link_beats_per_kcycle,997.5
+taormina_icp_eco1,bench_sleep_from_ns,1776
+taormina_icp_eco1,bench_sleep_to_ns,4485
+taormina_icp_eco1,bench_workload_from_ns,817
+taormina_icp_eco1,bench_workload_to_ns,4431
+taormina_icp_eco1,cell_area_um2,8998.53
+taormina_icp_eco1,core_area_um2,316327
+taormina_icp_eco1,die_area_um2,320034
+taormina_icp_eco1,excepted_endpoints,640
+taormina_icp_eco1,exceptions,8
+taormina_icp_eco1,hold_slack_ns,0.00535
+taormina_icp_eco1,max_delays_ns,0.9
+taormina_icp_eco1,period_ns,0.9033
+taormina_icp_eco1,power_mw,659.7
+taormina_icp_eco1,setup_slack_ns,0.076575
+taormina_icp_eco1,synth_cells,30255
+taormina_icp_eco1,timed_endpoints,41876
+taormina_icp_eco1,wire_length_um,2.36922e+06
