@@ -481,9 +481,10 @@ of the passing run.
        Release bounds of the other ports are unchanged.
      - every run of ``make eco1-bench``; the new crossing by reasoning only
      - passed at 129bd12 in zero-delay simulation, 29 of 30 runs
-       (``test=reset_short`` fails as row 33 gives). Sign-off's crossing and
-       timing checks have not been run on a patched netlist, and no run
-       resolves the new stage late
+       (``test=reset_short`` fails as row 33 gives), and again in run 15.
+       On the ECO's top, sign-off's crossing, equivalence and timing checks
+       pass (run 15, whole run ``SIGNOFF PASS``). No run resolves the new
+       stage late
 
 Findings during implementation
 ------------------------------
@@ -521,7 +522,8 @@ fixed.
        two-stage synchronizer as well, so that its registers and
        ``read_alive`` enter reset on one edge, and ready falls no later than
        the head pointer clears.
-     - fixed in the ECO patch at 4395ee2, not yet built. With the plant the
+     - fixed in release 1.2 by the reset ECO (patch at 4395ee2, run 15).
+       With the plant the
        frozen RTL fails the part (a flit of flow 65, bound for the fabric,
        leaves on port 1 under another flit's route, another flit of flow 67
        comes twice, and the injection path's slot assertion fails 32 times).
@@ -538,7 +540,8 @@ fixed.
        beat counter one fclk cycle late at 4 assertions of ``lrst_n`` under
        ejection traffic. The same patch makes ``read_alive`` from the
        synchronized read-side reset, so the fabric output pauses on one edge.
-     - fixed in the ECO patch at 4395ee2, not yet built. With the plant the
+     - fixed in release 1.2 by the reset ECO (patch at 4395ee2, run 15).
+       With the plant the
        frozen RTL fails the part (beat 5 of flow 65 flit 349 replaced by beat
        6, then every later flit on the fabric misframed), and the patched RTL
        passes it
@@ -557,7 +560,8 @@ fixed.
        decided, and the fclk side drops the answer; it changes with the fclk
        side, so that its acknowledgement toggle still clears after the fclk
        side's flags and never crosses as an answer.
-     - fixed in the ECO patch at 4395ee2, not yet built. With the plant the
+     - fixed in release 1.2 by the reset ECO (patch at 4395ee2, run 15).
+       With the plant the
        frozen RTL fails the part three times (the ID read returns 0x76543210),
        and the patched RTL passes it
    * - The write sides of the fabric FIFOs take the unit reset as a
