@@ -235,8 +235,9 @@ CI
 --
 
 ``make ci`` now also runs ``make eco1-bench`` and ``make check-faults-eco1``
-(57 s and 108 s in the working build). CI's own time on the new commit is
-not in this record.
+(57 s and 108 s in the working build). ``.ci/run`` passed on a clean clone
+of commit 8e577b4 with an empty HOME in 10 minutes 39 seconds, alone on the
+machine.
 
 What went unchecked
 -------------------
