@@ -30,7 +30,7 @@ TOP_RESULTS = $(TOP)/flow/results/asap7/taormina_icp/base
         route-port final-port eco-port check-port check-port-rotated check-port-supply-layer \
         check-placed-faults equiv-port equiv-placed-port early-port synth-top floorplan-top place-top check-top \
         early-top band-top clock-report-port cts-top grt-top route-top final-top eco-top clock-report-top \
-        signoff signoff-port signoff-top signoff-scripts clean FORCE
+        signoff signoff-port signoff-top signoff-scripts release-signoff doc-picture clean FORCE
 all: place-top check-port check-top band-top
 
 # Content stamps
@@ -347,30 +347,22 @@ band-top: $(TOP)/placed.odb flow/scripts/band_wire.tcl
 	  BAND_SYNTH=$(abspath $(TOP)/synth/taormina_icp.v))
 
 # Sign-off from a clean checkout
-# Release 1.1's two levels are rebuilt to GDS with their ECOs from the frozen sources, and release 1.2's reset
-# ECO is then made on 1.1's routed top (scripts/eco1.mk). Sign-off judges the partition, which the ECO leaves as
-# it was, and the ECO's top; the project's own scripts measure what it does not, on release 1.2's netlists,
-# layouts and RTL. Run it with make -k to see every miss.
-RELEASE_TOP = $(BUILD)/eco1/top
-RELEASE_RTL = $(BUILD)/eco1/patched
-FINAL_CHECKS = CHECK_PORT_NETLIST=$(PORT)/eco/final.v CHECK_TOP_NETLIST=$(RELEASE_TOP)/final.v \
-  CHECK_PORT_DEF=$(PORT)/eco/final.def CHECK_TOP_DEF=$(RELEASE_TOP)/final.def \
-  CHECK_TOP_SYNTH=$(BUILD)/eco1/synth/taormina_icp.v RTL_SOURCES='$(addprefix $(RELEASE_RTL)/,$(RTL_SOURCES))' \
-  FLAT_TOP_NETLIST=$(RELEASE_TOP)/final.v FLAT_TOP_SPEF=$(RELEASE_TOP)/after.spef \
-  POWER_TOP_NETLIST=$(RELEASE_TOP)/final.v POWER_TOP_SPEF=$(RELEASE_TOP)/after.spef
-# The partition's sign-off runs beside the top's layout and ECO, and the ECO's sign-off beside the project's
+# Both levels are built to GDS with their ECOs, each gets its whole sign-off, and the project's own checks
+# measure what sign-off does not on the final netlists, layouts and RTL. Run it with make -k to see every miss.
+FINAL_CHECKS = CHECK_PORT_NETLIST=$(PORT)/eco/final.v CHECK_TOP_NETLIST=$(TOP_ECO)/final.v \
+  CHECK_PORT_DEF=$(PORT)/eco/final.def CHECK_TOP_DEF=$(TOP_ECO)/final.def
+# The partition's sign-off runs beside the top's layout and ECO, and the top's sign-off beside the project's
 # checks, at fixed thread counts that fill 14 cores. The top's run reads the partition's, so it starts after it.
 SIGNOFF_JOBS = $(THREADS)
 SCRIPT_THREADS = $(THREADS)
 signoff:
 	$(MAKE) eco-port
-	$(MAKE) -j 2 signoff-port eco1-top SIGNOFF_JOBS=6
-	$(MAKE) -j 2 -k signoff-eco1 signoff-scripts SIGNOFF_JOBS=11 SCRIPT_THREADS=3
+	$(MAKE) -j 2 signoff-port eco-top SIGNOFF_JOBS=6
+	$(MAKE) -j 2 -k signoff-top signoff-scripts SIGNOFF_JOBS=11 SCRIPT_THREADS=3
 
 signoff-port: eco-port
 	signoff run signoff/icp_port.toml -j $(SIGNOFF_JOBS) --record
 
-# Release 1.1's top alone, which release 1.2 replaces
 signoff-top: eco-top $(PORT_FINAL_VIEWS) bump-sources
 	signoff run signoff/taormina_icp.toml -j $(SIGNOFF_JOBS) --record
 
@@ -378,12 +370,16 @@ signoff-top: eco-top $(PORT_FINAL_VIEWS) bump-sources
 # Nothing may stand open in signoff/pending. Each run keeps its own folder beside the recorded one.
 release-signoff:
 	signoff run signoff/icp_port.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/signoff/icp_port_release
-	signoff run signoff/taormina_icp_eco1.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/signoff/taormina_icp_eco1_release
+	signoff run signoff/taormina_icp.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/signoff/taormina_icp_release
 
-signoff-scripts: eco-port eco1-top eco1-synth eco1-copies
-	$(MAKE) -k $(FINAL_CHECKS) THREADS=$(SCRIPT_THREADS) clock-report-port clock-report-eco1 check-port \
+signoff-scripts: eco-port eco-top
+	$(MAKE) -k $(FINAL_CHECKS) THREADS=$(SCRIPT_THREADS) clock-report-port clock-report-top check-port \
 	  check-port-supply-layer check-top check-scan-port check-scan-top check-xprop check-slvt check-faults flat-timing \
-	  check-faults-flat check-power-ratio check-faults-power eco1-bench check-faults-eco1
+	  check-faults-flat check-power-ratio check-faults-power bench-runs check-faults-bench
+
+# The README's picture: the routed top after its ECO, scaled to 1,000 pixels (outside make signoff)
+doc-picture: $(TOP_ECO)/final.gds
+	convert $(TOP)/taormina_icp.png -resize 1000x doc/layout.png
 
 # Continuous integration
 # Sources and benches at both levels, then the partition through placement with its proof and checks, then
@@ -398,7 +394,7 @@ ci:
 ci-port:
 	$(MAKE) -j 1 ci-checks TOP_PORT_VIEWS=$(PORT)/views
 
-ci-checks: ci-sources-port eco1-bench check-faults-eco1 place-port check-port equiv-placed-port early-port check-xprop \
+ci-checks: ci-sources-port bench-runs check-faults-bench place-port check-port equiv-placed-port early-port check-xprop \
   check-scan-port early-top
 
 ci-sources-port:
@@ -412,5 +408,3 @@ ci-sources-top:
 clean:
 	rm -rf $(PORT) $(TOP) $(STAMPS)
 
-# The reset ECO, which reads the variables above
-include scripts/eco1.mk

@@ -296,7 +296,7 @@ of the passing run.
      - top bench ``test=reset_link``, ``test=reset_fabric``,
        ``test=reset_fabric_phases``, ``test=reset_rx``,
        ``test=reset_split_fault`` and ``test=reset_first_access``
-       (``make eco1-bench``)
+       (``make bench-runs``)
      - passed at bca28a7
    * - 27
      - A transfer in the first cycle after a reset ends: a fabric flit offered
@@ -313,7 +313,7 @@ of the passing run.
        after a minimum-length ``frst_n`` was released, within the bound that
        counts from 16 lclk cycles after the assertion.
      - top bench ``test=reset_first_access`` and ``test=reset_rx``, and the
-       fabric source's first flit in every reset run (``make eco1-bench``)
+       fabric source's first flit in every reset run (``make bench-runs``)
      - passed at bca28a7
    * - 28
      - A reset asserted 1 ps before an lclk edge and 4 ps before an fclk
@@ -332,7 +332,7 @@ of the passing run.
        the patched interface (*Taormina-ICP interface*, "Reset timing at the
        ports").
      - top bench ``test=reset_meta`` with ``tb/icp_reset_meta.sv``
-       (``make eco1-bench``)
+       (``make bench-runs``)
      - passed at bca28a7
    * - 29
      - ``frst_n`` and ``lrst_n`` overlapping, one released while the other
@@ -344,7 +344,7 @@ of the passing run.
        run first failed on the bench's monitor, which counted ``frst_n``'s
        2-edge bound on ``fab_out_valid`` from ``lrst_n``'s assertion 3 edges
        earlier. The monitor now counts each reset from its own assertion.
-     - top bench ``test=reset_overlap`` (``make eco1-bench``), monitor
+     - top bench ``test=reset_overlap`` (``make bench-runs``), monitor
        corrected at a4e2bee
      - passed at bca28a7
    * - 30
@@ -373,7 +373,7 @@ of the passing run.
        taken it. The interface now says what ``frst_n`` in SLEEP does
        (*Taormina-ICP interface*, "Resets").
      - top bench ``test=reset_stopped_clock``, parts ``fabric_sleep``
-       (``make eco1-bench``)
+       (``make bench-runs``)
      - passed at 129bd12: no failure in any part, and the restart 11 ps after
        an fclk edge with 5 flits counted in the egress FIFO delivers no
        stale flit. It failed at bca28a7 (the FIFO's ``write_free <= 8``
@@ -392,7 +392,7 @@ of the passing run.
        stays 0 in SLEEP whichever edge the fabric input's synchronizer
        releases on.
      - top bench ``test=reset_stopped_clock``, part ``fabric_sleep_late``
-       (``make eco1-bench``)
+       (``make bench-runs``)
      - passed at 129bd12 with no failure; it failed at bca28a7 (8 failures)
    * - 32
      - ``phy3_rx_rst_n`` asserted and released in GATED, where the
@@ -405,7 +405,7 @@ of the passing run.
        RUN, which opens the gates while the reset is still asserted, so every
        register group takes it.
      - top bench ``test=reset_stopped_clock``, parts ``rx_gated`` and
-       ``link_sleep`` (``make eco1-bench``)
+       ``link_sleep`` (``make bench-runs``)
      - passed at bca28a7, in a run that failed on rows 30 and 31, and at
        129bd12
    * - 33
@@ -430,7 +430,7 @@ of the passing run.
        failures came from the assertions themselves (see the findings
        below). The interface's minimum stands, and it could say what a
        shorter pulse does.
-     - top bench ``test=reset_short`` (``make eco1-bench``)
+     - top bench ``test=reset_short`` (``make bench-runs``)
      - open; fails at 129bd12 (lookup slot assertion 5 times in part
        ``link``, 120 flits lost in part ``fabric_pin``), and at bca28a7 as on
        the frozen RTL
@@ -479,7 +479,7 @@ of the passing run.
        12 edges (*Taormina-ICP interface*, "Reset timing at the ports"), and
        the reference model's with it, which keeps the margin of two edges.
        Release bounds of the other ports are unchanged.
-     - every run of ``make eco1-bench``; the new crossing by reasoning only
+     - every run of ``make bench-runs``; the new crossing by reasoning only
      - passed at 129bd12 in zero-delay simulation, 29 of 30 runs
        (``test=reset_short`` fails as row 33 gives), and again in run 15.
        On the ECO's top, sign-off's crossing, equivalence and timing checks
@@ -528,7 +528,7 @@ fixed.
        leaves on port 1 under another flit's route, another flit of flow 67
        comes twice, and the injection path's slot assertion fails 32 times).
        Without the plant the part passes (``make eco1-fault``), and the
-       patched RTL passes it (``make eco1-bench``). Rows 26 to 34 review the
+       patched RTL passes it (``make bench-runs``). Rows 26 to 34 review the
        patched reset scheme
    * - The egress FIFO's ``read_alive`` is the asynchronously asserted reset
        itself, and the fabric output's registers and the memory read take it

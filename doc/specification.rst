@@ -315,10 +315,22 @@ both modes.
 
 Each reset is active low, asserted asynchronously and released through a
 two-stage synchronizer. Every other flip-flop has a synchronous reset or none,
-because ASAP7 has no scan flip-flop with an asynchronous reset. Each crossing
-resets as a unit, so that no interface accepts a transfer while the logic
-behind it is in reset. What a reset of one domain alone does is given in
-*Taormina-ICP interface*, "Resets".
+because ASAP7 has no scan flip-flop with an asynchronous reset. A reset that is
+asserted close to a clock edge can reach some of those flip-flops one cycle
+later than the rest. The read sides of the fabric FIFOs and both sides of the
+AHB-Lite handshake face logic that still runs when their reset is asserted, so
+there the synchronized reset passes through two more stages, and each of those
+register groups enters reset on one clock edge. Elsewhere a split of one cycle
+does no harm (*Taormina-ICP design review*, "Findings during implementation").
+Each crossing resets as a unit, so that no interface accepts a transfer while
+the logic behind it is in reset. The center side of a fabric FIFO can have its
+clock stopped through a whole reset (``frst_n`` in SLEEP), and its registers
+then take the reset only when the clock runs again. The write side of each
+fabric FIFO is therefore released only after the read side's synchronizer has
+released, and the read side turns ready a cycle after it has seen the write
+side out of reset, because its flit count lags the synchronized write pointer
+by a cycle. What a reset of one domain alone does is given in *Taormina-ICP
+interface*, "Resets".
 
 .. list-table:: Modes
    :header-rows: 1

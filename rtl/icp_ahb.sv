@@ -38,6 +38,8 @@ module icp_ahb (
   logic        unit_rst_n;
   logic        unit_fclk_n;
   logic        unit_lclk_n;
+  logic        fclk_side_n;
+  logic        lclk_side_n;
   logic        lclk_back;
   logic        transfer;
   logic        legal;
@@ -76,14 +78,31 @@ module icp_ahb (
     .rst_n_out(unit_lclk_n)
   );
 
+  // Assert each side's reset on an edge of its own clock as well, so that the toggles and the sent
+  // flag take it together. The reset asserted at once can reach them in different cycles near an
+  // edge, and a sent flag still set beside a cleared toggle reads as an answer.
+  icp_sync u_fclk_side (
+    .clk(fclk),
+    .rst_n(1'b1),
+    .d(unit_fclk_n),
+    .q(fclk_side_n)
+  );
+
+  icp_sync u_lclk_side (
+    .clk(lclk),
+    .rst_n(1'b1),
+    .d(unit_lclk_n),
+    .q(lclk_side_n)
+  );
+
   icp_sync u_lclk_back (
     .clk(fclk),
-    .rst_n(unit_fclk_n),
+    .rst_n(fclk_side_n),
     .d(unit_lclk_n),
     .q(lclk_back)
   );
 
-  assign crossing_ready = unit_fclk_n & lclk_back;
+  assign crossing_ready = fclk_side_n & lclk_back;
 
   // Take a transfer in its address phase; refuse a bad size, alignment or address at once
   assign transfer = ahb_hsel & ahb_htrans[1] & ahb_hready;
@@ -144,7 +163,7 @@ module icp_ahb (
       request_write <= pending_write;
       request_data <= ahb_hwdata;
     end
-    if (!unit_fclk_n) begin
+    if (!fclk_side_n) begin
       request_toggle <= 1'b0;
       sent <= 1'b0;
       acknowledge_seen <= 1'b0;
@@ -161,7 +180,7 @@ module icp_ahb (
 
   icp_sync u_acknowledge_sync (
     .clk(fclk),
-    .rst_n(unit_fclk_n),
+    .rst_n(fclk_side_n),
     .d(acknowledge_toggle),
     .q(acknowledge_sync)
   );
@@ -177,13 +196,13 @@ module icp_ahb (
   // lclk side: serve one request at a time
   icp_sync u_request_sync (
     .clk(lclk),
-    .rst_n(unit_lclk_n),
+    .rst_n(lclk_side_n),
     .d(request_toggle),
     .q(request_sync)
   );
 
   always_ff @(posedge lclk) begin
-    if (!unit_lclk_n) begin
+    if (!lclk_side_n) begin
       request_seen <= 1'b0;
       serving <= 1'b0;
       bus_request <= 1'b0;

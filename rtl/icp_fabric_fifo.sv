@@ -42,8 +42,10 @@ module icp_fabric_fifo #(
   endfunction
 
   logic             unit_rst_n;
+  logic             write_release_n;
   logic             write_unit_n;
   logic             read_unit_n;
+  logic             read_reset_n;
   logic             read_back;
   logic             read_back_write;
   logic             write_back_read;
@@ -62,9 +64,13 @@ module icp_fabric_fifo #(
   // Reset both sides when either domain resets
   assign unit_rst_n = write_rst_n & read_rst_n;
 
+  // Release the write side after the read side's synchronizer. A read clock that was stopped through
+  // the whole reset clears the read pointer only once it runs again.
+  assign write_release_n = unit_rst_n & read_unit_n;
+
   icp_reset_sync u_write_reset (
     .clk(write_clk),
-    .rst_n_in(unit_rst_n),
+    .rst_n_in(write_release_n),
     .rst_n_out(write_unit_n)
   );
 
@@ -74,11 +80,23 @@ module icp_fabric_fifo #(
     .rst_n_out(read_unit_n)
   );
 
-  // Hold the writer off until the reader has finished a flit it started before the reset
+  // Assert the read side's reset on a read_clk edge as well, so that the head pointer, the ready
+  // register and read_alive take it together. The reset asserted at once can reach them in
+  // different cycles near an edge.
+  icp_sync u_read_reset_sync (
+    .clk(read_clk),
+    .rst_n(1'b1),
+    .d(read_unit_n),
+    .q(read_reset_n)
+  );
+
+  // Hold the writer off until the reader has finished a flit it started before the reset, and ready
+  // until a cycle after the write side is seen out of reset. A write clock stopped through the reset
+  // clears its pointer on the edge before the release, and the count lags that pointer by a cycle.
   always_ff @(posedge read_clk) begin
-    if (!read_unit_n) begin
+    if (!read_reset_n) begin
       read_back <= 1'b0;
-    end else if (!read_hold) begin
+    end else if (!read_hold && write_back_read) begin
       read_back <= 1'b1;
     end
   end
@@ -92,13 +110,13 @@ module icp_fabric_fifo #(
 
   icp_sync u_write_back_sync (
     .clk(read_clk),
-    .rst_n(read_unit_n),
+    .rst_n(read_reset_n),
     .d(write_unit_n),
     .q(write_back_read)
   );
 
   assign write_ready = write_unit_n & read_back_write;
-  assign read_alive = read_unit_n & write_back_read;
+  assign read_alive = read_reset_n & write_back_read;
   assign read_ready = read_back & write_back_read;
 
   // Write beats; publish the pointer once per whole flit
@@ -144,7 +162,7 @@ module icp_fabric_fifo #(
   for (genvar k = 0; k < 4; k++) begin : g_write_gray
     icp_sync u_sync (
       .clk(read_clk),
-      .rst_n(read_unit_n),
+      .rst_n(read_reset_n),
       .d(write_gray[k]),
       .q(write_gray_read[k])
     );
@@ -156,7 +174,7 @@ module icp_fabric_fifo #(
 
   // Count whole flits a cycle late, which only hides a flit published in the last cycle
   always_ff @(posedge read_clk) begin
-    if (!read_unit_n) begin
+    if (!read_reset_n) begin
       read_flit <= '0;
       read_gray <= '0;
       read_count <= '0;
@@ -179,15 +197,17 @@ module icp_fabric_fifo #(
   );
 
   // Pointer rules
+  // Check a Gray step only at edges after a release. A side whose clock was stopped through the
+  // reset clears its pointer on the edge before the release.
   assert property (@(posedge write_clk) disable iff (!write_unit_n)
-    $countones(write_gray ^ $past(write_gray)) <= 1);
-  assert property (@(posedge read_clk) disable iff (!read_unit_n)
-    $countones(read_gray ^ $past(read_gray)) <= 1);
+    write_unit_n |-> $countones(write_gray ^ $past(write_gray)) <= 1);
+  assert property (@(posedge read_clk) disable iff (!read_reset_n)
+    read_reset_n |-> $countones(read_gray ^ $past(read_gray)) <= 1);
   assert property (@(posedge write_clk) disable iff (!write_unit_n)
     (write_accept && write_beat == 3'd0) |-> (write_free != 4'd0));
   assert property (@(posedge write_clk) disable iff (!write_unit_n)
     write_free <= 4'd8);
-  assert property (@(posedge read_clk) disable iff (!read_unit_n)
+  assert property (@(posedge read_clk) disable iff (!read_reset_n)
     (read_pop && read_ready) |-> (read_count != 4'd0));
 
 endmodule

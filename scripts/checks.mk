@@ -34,7 +34,7 @@ CHECK_ENVIRONMENT = SIMULATOR='$(SIMULATOR)' SIMULATOR_OPTIONS='$(SIMULATOR_OPTI
 SCAN_SCRIPTS = scripts/scan_shift.sh scripts/scan_chains.tcl scripts/scan_shift_tb.sv scripts/cell_models.sh
 XPROP_SCRIPTS = scripts/xprop.sh scripts/xprop_tb.sv scripts/cell_models.sh
 
-.PHONY: check-scan-port check-scan-top check-xprop check-slvt check-faults bench-depths
+.PHONY: check-scan-port check-scan-top check-xprop check-slvt check-faults bench-depths bench-runs check-faults-bench
 
 # Scan shift through every chain
 check-scan-port: $(CHECK_PORT_NETLIST) $(MACRO_MODELS) $(SCAN_SCRIPTS)
@@ -51,6 +51,29 @@ check-xprop: $(CHECK_PORT_SYNTH) $(CHECK_TOP_SYNTH) $(RTL_SOURCES) $(MACRO_MODEL
 BENCH_DEPTHS = 6 7 8
 bench-depths: designs/icp_port.json $(RTL_SOURCES) $(MACRO_MODELS) $(wildcard tb/*.sv) scripts/bench_depths.sh scripts/cell_models.sh
 	@$(CHECK_ENVIRONMENT) scripts/bench_depths.sh $(CHECKS)/bench_depths $(BENCH_DEPTHS)
+
+# Every bench run of both levels: the design files' twelve each, which sign-off runs, and the run list's
+BENCH_RUNS = $(CHECKS)/bench_runs
+BENCH_SCRIPTS = scripts/bench_runs.sh scripts/cell_models.sh tb/bench_runs.txt
+bench-runs: designs/icp_port.json designs/taormina_icp.json $(RTL_SOURCES) $(MACRO_MODELS) $(wildcard tb/*.sv) \
+  $(BENCH_SCRIPTS)
+	@$(CHECK_ENVIRONMENT) scripts/bench_runs.sh . $(BENCH_RUNS)
+
+# The bench runner on inputs that it must refuse: a listed miss that passes, and a run list line that it
+# cannot read
+BENCH_FAULTS = $(CHECKS)/bench_faults
+check-faults-bench: $(RTL_SOURCES) $(MACRO_MODELS) $(wildcard tb/*.sv) $(BENCH_SCRIPTS)
+	@rm -rf $(BENCH_FAULTS) && mkdir -p $(BENCH_FAULTS)
+	@echo "Fault 1: a run that passes, listed as a miss"
+	@echo 'taormina_icp +test=reset_overlap miss=design_review_row_33' > $(BENCH_FAULTS)/miss.txt
+	@! BENCH_ONLY=test=reset_overlap $(CHECK_ENVIRONMENT) scripts/bench_runs.sh . $(BENCH_FAULTS)/miss \
+	  $(BENCH_FAULTS)/miss.txt > $(BENCH_FAULTS)/miss.log
+	@grep -E '^  taormina_icp test=reset_overlap: pass, where design review row 33 lists it as a miss' $(BENCH_FAULTS)/miss.log
+	@echo "Fault 2: a run list line with a word that the runner does not know"
+	@echo 'taormina_icp +test=reset_overlap width=tb/icp_reset_meta.sv' > $(BENCH_FAULTS)/word.txt
+	@! $(CHECK_ENVIRONMENT) scripts/bench_runs.sh . $(BENCH_FAULTS)/word $(BENCH_FAULTS)/word.txt > $(BENCH_FAULTS)/word.log
+	@grep -E "^BENCH RUNS FAIL: run list: cannot read 'width=tb/icp_reset_meta.sv'" $(BENCH_FAULTS)/word.log
+	@echo "Every fault refused"
 
 # SLVT share of standard cells at each level and over the block
 SLVT_LEFS = $(foreach vt,R L SL,cells $(vt) $(CHECK_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \

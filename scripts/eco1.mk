@@ -1,4 +1,6 @@
 # Reset ECO on copies of the frozen sources
+# The Makefile includes this file no more, since the change is in the sources; it runs at commit 1d71a63
+# (release 1.2), whose Makefile includes it.
 
 ECO1 = $(BUILD)/eco1
 ECO1_RTL_PATCH = eco/eco1-rtl.patch

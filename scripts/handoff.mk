@@ -7,13 +7,12 @@ HANDOFF_WORK = $(HANDOFF)/work
 .PHONY: handoff check-faults-handoff
 
 # Final databases after each level's ECO, the partition's views and the clock reports
-# The top is release 1.2's, the reset ECO on release 1.1's routed top.
 # Point these at another build to write its views into this one.
 HANDOFF_PORT_ECO ?= $(BUILD)/icp_port/eco
-HANDOFF_TOP_ECO ?= $(BUILD)/eco1/top
+HANDOFF_TOP_ECO ?= $(BUILD)/taormina_icp/eco
 HANDOFF_PORT_VIEWS ?= $(BUILD)/icp_port/final_views
 HANDOFF_PORT_CLOCKS ?= $(BUILD)/icp_port
-HANDOFF_TOP_CLOCKS ?= $(BUILD)/eco1/top
+HANDOFF_TOP_CLOCKS ?= $(BUILD)/taormina_icp
 HANDOFF_INPUTS = $(HANDOFF_PORT_ECO)/final.gds $(HANDOFF_TOP_ECO)/final.gds \
   $(addprefix $(HANDOFF_PORT_VIEWS)/,icp_port.lef icp_port_slow.lib icp_port_typ.lib icp_port_fast.lib) \
   $(addprefix $(HANDOFF_PORT_CLOCKS)/,clock_slow.txt clock_fast.txt) \

@@ -95,8 +95,8 @@ reason = "each partition releases its resets through two-stage synchronizers of 
 
 [[crossing]]
 scheme = "reset"
-from = ["lrst_n", "frst_n", "u_ahb.u_lclk_reset.rst_n_out", "u_egress.u_write_reset.rst_n_out", "u_ingress.u_write_reset.rst_n_out"]
-reason = "each reset is asserted at once and released through a two-stage synchronizer in every domain that uses it, and a crossing's reset reaches its other side the same way"
+from = ["lrst_n", "frst_n", "u_ahb.u_lclk_reset.rst_n_out", "u_egress.u_write_reset.rst_n_out", "u_ingress.u_write_reset.rst_n_out", "u_egress.u_read_reset.rst_n_out", "u_ingress.u_read_reset.rst_n_out"]
+reason = "each reset is asserted at once and released through a two-stage synchronizer in every domain that uses it, and a crossing's reset reaches its other side the same way; a fabric FIFO's write side is also held in reset until its read side's synchronizer releases"
 
 # Fabric FIFOs and AHB-Lite handshake
 [[crossing]]

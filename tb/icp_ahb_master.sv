@@ -22,6 +22,7 @@ module icp_ahb_master (
 
   int unsigned hangs = 0;
   int unsigned longest_wait = 0;
+  int unsigned completed = 0;
 
   logic        req_write [4] = '{default: 0};
   logic [15:0] req_addr [4] = '{default: 0};
@@ -87,6 +88,7 @@ module icp_ahb_master (
           rsp_rdata[data_index] = hrdata;
           rsp_error[data_index] = hresp;
           rsp_done[data_index] = 1'b1;
+          completed++;
         end
         data_index = address_index;
         #0.1;

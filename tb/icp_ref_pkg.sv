@@ -17,6 +17,19 @@ package icp_ref_pkg;
   localparam int MARKER_LANE_QUORUM = 3;
   localparam int FABRIC_DIRECTION = 8;
 
+  // Reset timing at the top's ports. Falls count rising fclk edges from a reset's assertion until
+  // the port is not ready; the rest count rising fclk edges from the release.
+  localparam int FAB_IN_READY_FALL = 2;
+  localparam int FAB_OUT_VALID_FALL_FABRIC = 2;
+  localparam int FAB_OUT_VALID_FALL_LINK = 4;
+  localparam int FAB_IN_READY_RISE = 12;
+  localparam int FAB_OUT_RESUME = 8;
+  localparam int AHB_FIRST_TRANSFER = 20;
+
+  // lclk cycles from frst_n's assertion in which the injection path finishes a flit that it was
+  // reading, before the ingress FIFO takes flits again
+  localparam int INJECT_FINISH_LCLK = 16;
+
   typedef logic [191:0] beat_t;
   typedef logic [7:0][191:0] flit_t;
   typedef logic [47:0] lane_t;
