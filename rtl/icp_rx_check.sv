@@ -35,6 +35,9 @@ module icp_rx_check (
   logic        good;
   logic        up;
   logic        in_order;
+  logic [7:0]  behind;
+  logic        duplicate;
+  logic        caught_up;
   logic        accept;
   logic        lost;
   logic [7:0]  replay_timer;
@@ -51,9 +54,15 @@ module icp_rx_check (
   assign accept = result_valid && up && good && result_type == TYPE_DATA && in_order
                 && result_stored;
 
-  // A data flit that could not be stored counts as lost, so its replay brings it back
+  // A data flit with seq E-32 to E-1 was accepted before and comes again in a replay: it is dropped and
+  // shows no loss. A data flit that could not be stored counts as lost, so its replay brings it back.
+  assign behind = rx_expected - result_seq;
+  assign duplicate = behind != 8'd0 && behind <= 8'(REPLAY_FLITS);
   assign lost = result_valid && up && !accept
-              && (!good || result_type == TYPE_DATA || (result_type == TYPE_IDLE && !in_order));
+              && (!good || (result_type == TYPE_DATA && !duplicate) || (result_type == TYPE_IDLE && !in_order));
+
+  // A good idle flit with seq = E shows that nothing is missing, which ends a wait for a replay
+  assign caught_up = result_valid && up && good && result_type == TYPE_IDLE && in_order;
 
   // Hunt again after four bad flits in a row, or at link start
   assign relock = result_valid && !good && bad_count == 2'd3;
@@ -88,6 +97,8 @@ module icp_rx_check (
       replay_timer <= '0;
     end else if (accept) begin
       rx_expected <= rx_expected + 8'd1;
+      rx_waiting <= 1'b0;
+    end else if (caught_up) begin
       rx_waiting <= 1'b0;
     end else if (lost && !rx_waiting) begin
       rx_replay_toggle <= !rx_replay_toggle;

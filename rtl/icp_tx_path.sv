@@ -58,6 +58,7 @@ module icp_tx_path (
   logic [7:0]   flit_count;
   logic         marker_due;
   logic         demote;
+  logic         init_ack;
   logic [191:0] s2_line;
   logic         start_marker;
   logic         start_pending;
@@ -258,12 +259,12 @@ module icp_tx_path (
     endcase
   end
 
-  // The ack field stays 0 here and is written in stage 2
+  // The ack and init_ack fields stay 0 here and are written in stage 2
   always_comb begin
     assembled = payload;
     if (s1_beat == 3'd0) begin
       assembled[HDR_TYPE_LSB +: 3] = flit_type;
-      assembled[HDR_INIT_ACK] = s1_kind == UNIT_INIT && init_received;
+      assembled[HDR_INIT_ACK] = 1'b0;
       assembled[HDR_REPLAY_REQ] = rx_replay_toggle;
       assembled[HDR_SEQ_LSB +: 8] = s1_seq;
       assembled[HDR_ACK_LSB +: 8] = 8'd0;
@@ -306,12 +307,18 @@ module icp_tx_path (
   // flit, since its sequence number and ack would come from the cleared state.
   assign demote = !link_up && s2_beat == 3'd0 && (s2_kind == UNIT_IDLE || s2_kind == UNIT_NEW || s2_kind == UNIT_REPLAY);
 
+  // An init flit, assembled or demoted, carries init_ack once an init flit has arrived in this link start.
+  // In the link start cycle init_received still holds the previous link start's value, so it counts as 0.
+  assign init_ack = init_received && !link_start;
+
   always_comb begin
     s2_line = s2_data;
     if (demote) begin
       s2_line[HDR_TYPE_LSB +: 3] = TYPE_INIT;
-      s2_line[HDR_INIT_ACK] = init_received;
       s2_line[HDR_SEQ_LSB +: 8] = 8'd0;
+    end
+    if (demote || (s2_kind == UNIT_INIT && s2_beat == 3'd0)) begin
+      s2_line[HDR_INIT_ACK] = init_ack;
     end
   end
 
