@@ -254,6 +254,13 @@ slot otherwise, and increments ``n_v``. A credit returned for VC *v* decrements
 ``n_v`` and gives a pool slot back if ``n_v`` was 2 or more. A grant and a
 credit return on the same counter in one cycle both take effect.
 
+A link start of the output port sets its counters to 0 and its pool to 12.
+When the partition pulses ``ctl_link_init`` in cycle *c*, the counters of
+that output are cleared at the end of cycles *c+1* and *c+2*, and a grant or
+credit return in those two cycles is not counted. The allocator can still
+grant a flit on that output in cycle *c+2*, on the ``xb_tx_ready`` of cycle
+*c*, and the partition discards that flit.
+
 The credit loop takes about ``49 + 2L`` cycles for a one-way link latency of
 *L* cycles. Traffic spread over several VCs of an output keeps full rate up to
 about ``L = 35`` (128 cycles of pooled slots), and a flow held to one VC, which

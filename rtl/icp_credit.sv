@@ -29,12 +29,29 @@ module icp_credit (
   logic [7:0][3:0][3:0]  freed;
   logic [7:0][3:0]       taken;
   logic [7:0][3:0]       pool_next;
+  logic [7:0]            link_init_last;
+  logic [7:0]            clear;
 
   // Capture the returns at the end of their wires
   always_ff @(posedge clk) begin
     returned <= return_valid;
     returned_count <= return_count;
   end
+
+  // Clear an output's counters on link_init and in the cycle after it, so that no flit that the
+  // link start discards stays counted. xb_tx_ready can still be 1 in the partition's link start
+  // cycle, one cycle before link_init, and the allocator starts a flit two cycles after the ready
+  // it saw, which is the cycle after link_init. The partition discards every flit that starts from
+  // 8 cycles before link_init on, and none starts after that cycle until the link is up again.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_init_last <= '0;
+    end else begin
+      link_init_last <= link_init;
+    end
+  end
+
+  assign clear = link_init | link_init_last;
 
   // A return of k and a grant in one cycle both count; pool slots follow the flits held above one
   always_comb begin
@@ -79,7 +96,7 @@ module icp_credit (
           pool[o] <= write_value[19:16];
           freed[o] <= '0;
           taken[o] <= '0;
-        end else if (link_init[o]) begin
+        end else if (clear[o]) begin
           held[o] <= '0;
           pool[o] <= 4'd12;
           freed[o] <= '0;

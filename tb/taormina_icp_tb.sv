@@ -2858,9 +2858,65 @@ module taormina_icp_tb;
     end
   endtask
 
+  // Partner 3 restarts at random phases while every other partner and the fabric load each VC of
+  // output 3, and the block drains after each restart
+  task automatic run_restart_credit();
+    localparam int ROUNDS = 80;
+    int leaks;
+    leaks = 0;
+    route_write('h0C3, {24'h0, 4'd3, 4'd1});
+    note($sformatf("partner 3 restarts %0d times under full load on every VC of output 3", ROUNDS));
+    for (int round = 1; round <= ROUNDS; round++) begin
+      logic [31:0] data;
+      longint unsigned restart_at;
+      int unsigned failed_before;
+
+      // Load: two flows from each other partner, on VCs v and v + 2, and the fabric
+      for (int i = 0; i < 8; i++) begin
+        if (i != 3) begin
+          transit_direction[i] = 3;
+          transit_vc[i] = 2'(i);
+          transit_on[i] = 1'b1;
+          extra_direction[i] = 3;
+          extra_vc[i] = 2'(i + 2);
+        end
+      end
+      inject_dests = '{'h0C3};
+      inject_on = 1'b1;
+      wait_lclk(200 + $urandom_range(0, 300));
+
+      // Every flit that the link start can discard was sent before the link went down
+      restart_at = lcycle;
+      restart_request[3] = 1'b1;
+      wait_link_down(3, 200);
+      board.allow_loss();
+      wait_links_up(8'hFF, 2000);
+      wait_lclk($urandom_range(50, 150));
+
+      // Drain, then every CREDIT_o must read 0, 0, 0, 0, 12
+      all_traffic_off();
+      stop_injection(400);
+      wait_delivered(4000);
+      wait_drained(3000);
+      failed_before = failures;
+      check_credits_full(600);
+      reg_read(REG_CREDIT + 16'h000C, data);
+      note($sformatf("round %0d: restart at cycle %0d, CREDIT_3 0x%05h after the drain", round, restart_at,
+                     data[19:0]));
+      if (failures != failed_before) begin
+        leaks++;
+      end
+    end
+    note($sformatf("%0d of %0d drains left a credit counter off 0x%05h", leaks, ROUNDS, CREDIT_FULL[19:0]));
+
+    // A counter left off stays off
+    wait_lclk(3000);
+    check_credits_full(0);
+  endtask
+
   // Watchdog
   initial begin
-    if ($test$plusargs("test=busy_output")) begin
+    if ($test$plusargs("test=busy_output") || $test$plusargs("test=restart_credit")) begin
       #400000;
     end else begin
       #200000;
@@ -2905,6 +2961,7 @@ module taormina_icp_tb;
       "reset_stopped_clock": run_reset_stopped_clock();
       "reset_short": run_reset_short();
       "reset_meta": run_reset_meta();
+      "restart_credit": run_restart_credit();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
