@@ -492,8 +492,19 @@ link start and while 32 flits are held. Flits that arrive after link start has
 begun are discarded and counted in LOST.
 
 Two inputs that ask for one output in one cycle are served in round-robin
-order over inputs 0 to 8, and the VCs of one input in round-robin order. A
+order over inputs 0 to 8. A VC of an input asks while it holds
+``xb_rx_req`` and has a credit for its output VC, and its output is free and
+not held off. After a grant of VC *u*, the input's next grant goes to the
+first VC that asks in the order *u+1*, *u+2*, *u+3*, *u*. An offer that is
+lost to another input, or to ``xb_tx_ready`` at 0, keeps the VC its turn. A
 grant needs ``xb_tx_ready`` and a credit for the output VC.
+
+An output whose ``xb_tx_ready`` has been 0 in cycles *c-14* to *c* is held
+off from cycle *c+6* until 6 cycles after ``xb_tx_ready`` is 1 again. A VC
+whose output stays not ready, during a replay, a link start or while 32 flits
+are held, therefore keeps the other VCs of its input waiting for 20 cycles at
+most. A marker or the flits ahead in the partition keep ``xb_tx_ready`` at 0
+for fewer than 15 cycles, so they never hold off an output.
 
 ``ctl_idle`` is registered, and it follows the crossbar paths with a fixed
 lag. After a beat on ``xb_rx_data`` in cycle *c*, ``ctl_idle`` is 0 in cycles

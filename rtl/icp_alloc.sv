@@ -57,6 +57,7 @@ module icp_alloc (
 
   // Port map and dateline by logical direction
   logic [8:0][8:0]       target_of;
+  logic [8:0][8:0]       target_live;
   logic [8:0]            crossing_of;
   logic [8:0][3:0][1:0]  credit_table;
 
@@ -66,6 +67,8 @@ module icp_alloc (
   logic [8:0][15:0]      port_q;
   logic [8:0][3:0]       turn_q;
   logic [8:0]            ready_q;
+  logic [8:0][3:0]       ready_low;
+  logic [8:0]            held_off;
 
   // First stage: output, VC and credit of every head flit
   logic [8:0][3:0]       eligible;
@@ -84,7 +87,6 @@ module icp_alloc (
 
   // Decision: one input of each output
   logic [8:0]            output_open;
-  logic [8:0]            offered;
   logic [8:0]            output_idle;
   logic [8:0]            output_near;
   logic [8:0]            input_idle;
@@ -100,15 +102,20 @@ module icp_alloc (
   logic [8:0]            started;
   logic [8:0]            start_from_inject;
 
-  // Resolve the port map and the credits of every logical direction a cycle ahead
+  // Resolve the port map and the credits of every logical direction a cycle ahead.
+  // An output that is held off counts as having no credit.
   always_ff @(posedge clk) begin
     for (int direction = 0; direction < 8; direction++) begin
       logic [3:0] mapped;
+      logic [8:0] decoded;
       mapped = port_map[4*direction +: 4];
-      target_of[direction] <= mapped[3] ? 9'h100 : (9'd1 << mapped[2:0]);
+      decoded = mapped[3] ? 9'h100 : (9'd1 << mapped[2:0]);
+      target_of[direction] <= decoded;
+      target_live[direction] <= decoded & ~held_off;
       crossing_of[direction] <= ~mapped[3] & dateline[mapped[2:0]];
     end
     target_of[8] <= 9'h100;
+    target_live[8] <= {~held_off[8], 8'd0};
     crossing_of[8] <= 1'b0;
     for (int direction = 0; direction < 9; direction++) begin
       for (int v = 0; v < 4; v++) begin
@@ -121,7 +128,7 @@ module icp_alloc (
           for (int o = 0; o < 9; o++) begin
             column[o] = credit_avail[o][link_vc];
           end
-          credit_table[direction][v][turn] <= ((target_of[direction] & column) != 9'd0);
+          credit_table[direction][v][turn] <= ((target_live[direction] & column) != 9'd0);
         end
       end
     end
@@ -138,6 +145,27 @@ module icp_alloc (
     if (inject_cancel) begin
       request_q[8] <= '0;
     end
+  end
+
+  // Hold off an output whose ready has been low for 15 cycles, so that a VC waiting for it through a
+  // link start, a replay or a full window leaves the choice and does not keep the other VCs of its
+  // input waiting. Ready that only waits for a marker or the flits ahead is low for fewer cycles.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_low <= '0;
+    end else begin
+      for (int o = 0; o < 9; o++) begin
+        if (ready_q[o]) begin
+          ready_low[o] <= 4'd0;
+        end else if (!held_off[o]) begin
+          ready_low[o] <= ready_low[o] + 4'd1;
+        end
+      end
+    end
+  end
+
+  for (genvar o = 0; o < 9; o++) begin : g_held_off
+    assign held_off[o] = (ready_low[o] == 4'd15);
   end
 
   // First stage; a request taken before the enable fell may still be granted two cycles later
@@ -172,8 +200,8 @@ module icp_alloc (
   // Outputs that can take a flit now
   assign output_open = ready_q & output_idle;
 
-  // Second stage: each input offers one VC, round robin over those whose output is free next cycle.
-  // Ready is left to the decision, because a partition may lower it every other cycle.
+  // Second stage: each input offers the first VC after its last granted one whose output is free
+  // next cycle. Ready is left to the decision, because a partition may lower it every other cycle.
   always_comb begin
     for (int i = 0; i < 9; i++) begin
       logic [3:0] usable;
@@ -248,20 +276,15 @@ module icp_alloc (
       output_near <= '1;
       vc_first <= '0;
       input_first <= '0;
-      offered <= '0;
     end else begin
       grant <= granted;
       started <= claimed;
       // Count an input busy from its grant register, which blocks it in the first cycle itself.
-      // Move the VC pointer after every offer, won or lost, so that a VC whose output
-      // stays not ready does not hold the other VCs of its input.
+      // Move the VC pointer on a grant only; a lost offer keeps the VC its turn.
       for (int i = 0; i < 9; i++) begin
         input_idle[i] <= ~grant[i] & (input_busy[i] <= 3'd1);
-        offered[i] <= chosen[i] & input_idle[i] & ~grant[i];
-        if (offered[i]) begin
-          vc_first[i] <= 4'(above({5'd0, 4'd1 << grant_vc[i]}));
-        end
         if (grant[i]) begin
+          vc_first[i] <= 4'(above({5'd0, 4'd1 << grant_vc[i]}));
           input_busy[i] <= 3'd6;
         end else if (input_busy[i] != 3'd0) begin
           input_busy[i] <= input_busy[i] - 3'd1;

@@ -44,15 +44,18 @@ module taormina_icp_tb;
   localparam int ST_SLEEP = 5;
 
   // Flow numbers: transit from partner i is i, partner i to the fabric is
-  // 16 + i, a second transit flow from partner i is 32 + i, and injected
-  // flows start at 64
+  // 16 + i, a second transit flow from partner i is 32 + i, injected
+  // flows start at 64, and transit on VC v at random from partner i is
+  // 128 + 4i + v
   localparam int FLOW_EJECT = 16;
   localparam int FLOW_EXTRA = 32;
   localparam int FLOW_INJECT = 64;
+  localparam int FLOW_RANDOM = 128;
 
   localparam int KIND_TRANSIT = 0;
   localparam int KIND_EJECT = 1;
   localparam int KIND_EXTRA = 2;
+  localparam int KIND_RANDOM = 3;
 
   // Clocks: lclk 0.903 ns, fclk 0.952 ns
   logic lclk = 1'b0;
@@ -217,6 +220,7 @@ module taormina_icp_tb;
   logic [1:0]      transit_vc [8] = '{default: 0};
   bit              eject_on [8] = '{default: 0};
   int              extra_direction [8] = '{-1, -1, -1, -1, -1, -1, -1, -1};
+  int              random_direction [8] = '{-1, -1, -1, -1, -1, -1, -1, -1};
   logic [1:0]      extra_vc [8] = '{default: 0};
   bit              forward_on = 0;
   bit              inject_on = 0;
@@ -265,6 +269,15 @@ module taormina_icp_tb;
   bit              meta_late [string];
   int              meta_taken [string];
   int              meta_changed [string];
+
+  // Grants of the link inputs, watched by a companion module that only the run vc_turns compiles:
+  // grants that passed over a VC asking for the same output, and for each VC the most cycles its
+  // request waited and the most grants of other VCs of its input in that time
+  bit              watch_grants = 0;
+  int unsigned     grants_watched = 0;
+  int unsigned     grants_passing = 0;
+  int              wait_longest [8][4] = '{default: '{default: 0}};
+  int              behind_most [8][4] = '{default: '{default: 0}};
 
   always @(posedge lclk) begin
     lcycle++;
@@ -470,6 +483,7 @@ module taormina_icp_tb;
       transit_on[i] = 1'b0;
       eject_on[i] = 1'b0;
       extra_direction[i] = -1;
+      random_direction[i] = -1;
     end
     inject_on = 1'b0;
   endtask
@@ -514,6 +528,11 @@ module taormina_icp_tb;
         flow = FLOW_EXTRA + port;
         vc = extra_vc[port];
         hops = {24'h0, 4'(extra_direction[port]), 4'd1};
+      end
+      KIND_RANDOM: begin
+        vc = 2'($urandom_range(0, 3));
+        flow = FLOW_RANDOM + 4 * port + int'(vc);
+        hops = {24'h0, 4'(random_direction[port]), 4'd1};
       end
       default: begin
         flow = port;
@@ -762,13 +781,14 @@ module taormina_icp_tb;
 
       // Keep the partner's queue short, so a reset loses few flits
       while (to_partner[i].size() + u_partner.pending_count() < backlog_limit &&
-             (transit_on[i] || eject_on[i] || extra_direction[i] >= 0)) begin
-        bit on [3];
+             (transit_on[i] || eject_on[i] || extra_direction[i] >= 0 || random_direction[i] >= 0)) begin
+        bit on [4];
         on[KIND_TRANSIT] = transit_on[i];
         on[KIND_EJECT] = eject_on[i];
         on[KIND_EXTRA] = extra_direction[i] >= 0;
+        on[KIND_RANDOM] = random_direction[i] >= 0;
         do begin
-          turn = (turn + 1) % 3;
+          turn = (turn + 1) % 4;
         end while (!on[turn]);
         to_partner[i].push_back(next_partner_flit(i, turn));
       end
@@ -2914,6 +2934,118 @@ module taormina_icp_tb;
     check_credits_full(0);
   endtask
 
+  // VCs of one input take turns. Inputs 1, 2 and 4 to 7 and the fabric keep output 3 busy on its
+  // VC 0, input 0 holds VC 0 flits for output 3, and a VC 1 flit for output 3 with turn 1 comes to
+  // input 0 every 700 cycles, so that both VCs of input 0 need the same output VC and credit.
+  // Then every input sends on random VCs, and then output 3 restarts while input 0 holds flits for it.
+  task automatic run_vc_turns();
+    localparam int VC1_FLITS = 12;
+    localparam int VC1_EVERY = 700;
+    int direction [8] = '{1, 2, 3, 0, 1, 2, 3, 0};
+    int unsigned watched;
+
+    route_write('h0C3, {24'h0, 4'd3, 4'd1});
+    for (int i = 0; i < 8; i++) begin
+      if (i != 3) begin
+        transit_direction[i] = 3;
+        transit_vc[i] = 2'd0;
+        transit_on[i] = 1'b1;
+      end
+    end
+    inject_dests = '{'h0C3};
+    inject_on = 1'b1;
+    watch_grants = 1'b1;
+    wait_lclk(400);
+
+    note($sformatf("output 3 busy from every input; input 0 holds VC 0 flits for it and gets a VC 1 flit every %0d cycles",
+                   VC1_EVERY));
+    for (int n = 1; n <= VC1_FLITS; n++) begin
+      flit_t flit;
+      flit_t leaving;
+      int out;
+      flit = make_flit(FLOW_EXTRA, flow_number[FLOW_EXTRA], 2'd1, 1'b1, {24'h0, 4'd3, 4'd1}, 12'h3A0, 12'h000);
+      flow_number[FLOW_EXTRA]++;
+      out = route_hop(flit, 1'b0, port_map, dateline, leaving);
+      board.add(leaving, out);
+      generated[0][1]++;
+      gen_link[0].u_partner.queue_flit(flit);
+      wait_lclk(VC1_EVERY);
+      note($sformatf("%0d VC 1 flits sent to input 0: the longest VC 1 request waited %0d cycles, behind %0d VC 0 grants",
+                     n, wait_longest[0][1], behind_most[0][1]));
+    end
+    all_traffic_off();
+    stop_injection(400);
+    wait_delivered(6000);
+    if (behind_most[0][1] > 1) begin
+      fail($sformatf("a VC 1 request of input 0 waited behind %0d VC 0 grants of input 0, and for %0d cycles",
+                     behind_most[0][1], wait_longest[0][1]));
+    end
+    note($sformatf("%0d grants watched, %0d passed over an asking VC of their input", grants_watched,
+                   grants_passing));
+
+    // Two inputs for each of outputs 0 to 3, each on random VCs
+    note("random VCs on every input, two inputs for each of outputs 0 to 3");
+    watched = grants_watched;
+    backlog_limit = 8;
+    for (int i = 0; i < 8; i++) begin
+      random_direction[i] = direction[i];
+    end
+    for (int step = 1; step <= 6; step++) begin
+      wait_lclk(1000);
+      note($sformatf("%0d grants watched, %0d passed over an asking VC of their input", grants_watched - watched,
+                     grants_passing));
+    end
+    all_traffic_off();
+    wait_delivered(6000);
+    backlog_limit = 3;
+    if (grants_passing > 0) begin
+      fail($sformatf("%0d grants passed over a VC of their input that was asking for the same output",
+                     grants_passing));
+    end
+
+    // Input 0's VC 0 waits for output 3 through its link start, and its VC 2 flits for output 5 go on
+    note("output 3 restarts while input 0 holds VC 0 flits for it and gets VC 2 flits for output 5");
+    for (int i = 0; i < 8; i++) begin
+      if (i != 3) begin
+        transit_direction[i] = 3;
+        transit_vc[i] = 2'd0;
+        transit_on[i] = 1'b1;
+      end
+    end
+    inject_on = 1'b1;
+    wait_lclk(400);
+    transit_on[0] = 1'b0;
+    extra_direction[0] = 5;
+    extra_vc[0] = 2'd2;
+    backlog_limit = 8;
+    wait_lclk(200);
+    wait_longest[0][0] = 0;
+    wait_longest[0][2] = 0;
+    restart_request[3] = 1'b1;
+    wait_link_down(3, 200);
+    board.allow_loss(0, 7);
+    board.allow_loss(FLOW_INJECT, FLOW_RANDOM - 1);
+    wait_links_up(8'hFF, 2000);
+    note($sformatf("through the link start, input 0's VC 0 waited %0d cycles and its VC 2 %0d cycles at most",
+                   wait_longest[0][0], wait_longest[0][2]));
+    if (wait_longest[0][0] < 256) begin
+      fail($sformatf("input 0's VC 0 waited only %0d cycles for output 3, so it never held off the other VCs",
+                     wait_longest[0][0]));
+    end
+    if (wait_longest[0][2] > 48) begin
+      fail($sformatf("input 0's VC 2 waited %0d cycles while VC 0 waited for output 3", wait_longest[0][2]));
+    end
+    all_traffic_off();
+    stop_injection(400);
+    wait_delivered(6000);
+    backlog_limit = 3;
+    watch_grants = 1'b0;
+    check_credits_full(600);
+    if (grants_watched == 0) begin
+      fail("no grant was watched; the run needs tb/icp_grant_watch.sv");
+    end
+  endtask
+
   // Watchdog
   initial begin
     if ($test$plusargs("test=busy_output") || $test$plusargs("test=restart_credit")) begin
@@ -2962,6 +3094,7 @@ module taormina_icp_tb;
       "reset_short": run_reset_short();
       "reset_meta": run_reset_meta();
       "restart_credit": run_restart_credit();
+      "vc_turns": run_vc_turns();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
