@@ -254,10 +254,10 @@ slot otherwise, and increments ``n_v``. A credit returned for VC *v* decrements
 ``n_v`` and gives a pool slot back if ``n_v`` was 2 or more. A grant and a
 credit return on the same counter in one cycle both take effect.
 
-A link start of the output port sets its counters to 0 and its pool to 12.
-When the partition pulses ``ctl_link_init`` in cycle *c*, the counters of
-that output are cleared at the end of cycles *c+1* and *c+2*, and a grant or
-credit return in those two cycles is not counted. The allocator can still
+A link start of the output port clears its counters (see CREDIT_o). When the
+partition pulses ``ctl_link_init`` in cycle *c*, the counters of that output
+are cleared at the end of cycles *c+1* and *c+2*, and a grant or credit
+return in those two cycles is not counted. The allocator can still
 grant a flit on that output in cycle *c+2*, on the ``xb_tx_ready`` of cycle
 *c*, and the partition discards that flit.
 
@@ -499,12 +499,14 @@ first VC that asks in the order *u+1*, *u+2*, *u+3*, *u*. An offer that is
 lost to another input, or to ``xb_tx_ready`` at 0, keeps the VC its turn. A
 grant needs ``xb_tx_ready`` and a credit for the output VC.
 
-An output whose ``xb_tx_ready`` has been 0 in cycles *c-14* to *c* is held
-off from cycle *c+6* until 6 cycles after ``xb_tx_ready`` is 1 again. A VC
-whose output stays not ready, during a replay, a link start or while 32 flits
-are held, therefore keeps the other VCs of its input waiting for 20 cycles at
-most. A marker or the flits ahead in the partition keep ``xb_tx_ready`` at 0
-for fewer than 15 cycles, so they never hold off an output.
+An output is held off once its ``xb_tx_ready`` has been 0 for 15 cycles in a
+row, cycles *c-14* to *c*. A VC of a held-off output does not ask, so a grant
+from cycle *c+7* on can go to the next VC of its input, and it asks again for
+grants from 7 cycles after ``xb_tx_ready`` is 1 again. A VC whose output stays
+not ready, during a replay, a link start or while 32 flits are held, therefore
+keeps the other VCs of its input waiting for 20 cycles at most. A marker or
+the flits ahead in the partition keep ``xb_tx_ready`` at 0 for fewer than 15
+cycles, so they never hold off an output.
 
 ``ctl_idle`` is registered, and it follows the crossbar paths with a fixed
 lag. After a beat on ``xb_rx_data`` in cycle *c*, ``ctl_idle`` is 0 in cycles
