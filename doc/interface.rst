@@ -825,12 +825,13 @@ side out of reset.
 
 While ``lrst_n`` alone is asserted, ``fab_out_valid`` falls within the bound
 below, and a flit that was cut is finished from the egress FIFO after the
-reset. ``hreadyout`` is 0 while HRESETn or the lclk side of the crossing is in
-reset, so a transfer offered in the first cycle after a reset waits and is not
-lost. A transfer that waits in its data phase when ``lrst_n`` is asserted is
-sent again after the release and answered then. A beat taken on ``fab_in`` at
-the first or second rising fclk edge after ``frst_n`` or ``lrst_n`` is asserted
-is dropped with its flit.
+reset. HRESETn abandons a transfer in progress, and ``hreadyout`` is 1 while
+HRESETn is asserted, from the bound below on. An address phase at the first
+two rising fclk edges after HRESETn is asserted is ignored, because a manager
+with a synchronous reset can still drive one there. A transfer that waits in
+its data phase when ``lrst_n`` is asserted is sent again after the release and
+answered then. A beat taken on ``fab_in`` at the first or second rising fclk
+edge after ``frst_n`` or ``lrst_n`` is asserted is dropped with its flit.
 
 A reset must stay asserted for at least 4 cycles of every clock of the
 domains that it resets, including the other sides of their crossings. The
@@ -839,11 +840,14 @@ asserted and released in SLEEP, and both fabric FIFOs then finish their reset
 when WAKE starts the center clock again. Until then ``fab_in_ready`` and
 ``fab_out_valid`` stay 0.
 
-While a side is in reset, or the other side of its crossing is, the interface
-is not ready: ``fab_in_ready`` and ``fab_out_valid`` are 0 and an AHB-Lite
-transfer gets ``hreadyout = 0`` until the crossing is out of reset. A transfer
-may be offered in the first cycle after a reset ends, and is taken once the
-interface is ready.
+While a side is in reset, or the other side of its crossing is, the fabric
+interface is not ready: ``fab_in_ready`` and ``fab_out_valid`` are 0. A
+transfer may be offered in the first cycle after a reset ends, and is taken
+once the interface is ready. The AHB-Lite subordinate takes an address phase at
+every rising fclk edge after HRESETn is released, the first one included, and
+while the lclk side of the crossing is in reset. The transfer then waits in its
+data phase (``hreadyout`` 0) until the crossing is out of reset and the access
+is answered.
 
 Reset timing at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -883,7 +887,8 @@ harmless.
        egress FIFO
    * - ``hreadyout``
      - ``frst_n``
-     - 2 edges
+     - 1 after 2 edges (4 at power-up), until a transfer is offered after
+       the release
      - 20 fclk cycles for the end of a control register read offered in the
        first cycle after the release
    * - ``hreadyout``
@@ -906,4 +911,8 @@ cut flit resumes 7 edges after ``lrst_n``, and a read of ID offered in the
 first cycle after the release ends after 14 fclk cycles for ``lrst_n`` and 15
 for ``frst_n``. After an ``lrst_n`` of the minimum length (top bench
 ``test=reset_first_access``) ``fab_in_ready`` is 1 again after at most 10
-edges.
+edges. With ``frst_n``, ``lrst_n`` or both held for 9 fclk cycles and released
+at 8 phases of fclk (top bench ``test=reset_ahb_first_cycle``), ``hreadyout``
+stays 1 through the reset, and a write of PORT_MAP or a read of ID offered in
+the first cycle after the release, with ``hready`` 1, is taken and ends after
+12 or 13 wait states (14 or 15 fclk cycles).

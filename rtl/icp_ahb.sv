@@ -44,6 +44,12 @@ module icp_ahb (
   logic        transfer;
   logic        legal;
   logic [1:0]  phase;
+  logic [1:0]  current;
+  logic [1:0]  reset_start;
+  logic [2:0]  reset_age;
+  logic        refuse;
+  logic        abandon;
+  logic        take;
   logic [15:0] pending_address;
   logic        pending_write;
   logic        crossing_ready;
@@ -109,48 +115,72 @@ module icp_ahb (
   assign legal = (ahb_hsize == 3'b010) & (ahb_haddr[1:0] == 2'b00)
                & ((ahb_haddr[15:8] == 8'h00) | (ahb_haddr[15:11] == 5'b00010) | (ahb_haddr[15:14] == 2'b01));
 
-  // Hold hreadyout low in reset, so that a transfer offered in the first cycle after HRESETn,
-  // while the synchronized reset still holds, waits in its address phase instead of being lost
+  // Ignore an address phase at the first two edges of a fabric reset, where a manager with a
+  // synchronous reset can still drive its last transfer
+  always_ff @(posedge fclk) begin
+    reset_start <= fclk_rst_n ? 2'b00 : {reset_start[0], 1'b1};
+  end
+
+  assign refuse = ~fclk_rst_n & ~reset_start[1];
+
+  // Count reset edges since a transfer was taken in the reset. Three edges outlast the lag of
+  // fclk_rst_n behind the release, with a late first stage, and clear any state from power-up.
+  always_ff @(posedge fclk) begin
+    if (fclk_rst_n) begin
+      reset_age <= 3'b111;
+    end else if (take) begin
+      reset_age <= 3'b000;
+    end else begin
+      reset_age <= {reset_age[1:0], 1'b1};
+    end
+  end
+
+  // Run the address phase through the synchronized reset, which still holds for two edges after
+  // HRESETn is released, so that a transfer offered at the first edge after the release is taken.
+  // The manager drives IDLE in reset, so a transfer taken while fclk_rst_n is low is kept, and any
+  // other is abandoned as if the phase were IDLE, which keeps hreadyout at 1 in reset. Nothing here
+  // samples frst_n itself, so a release near an edge cannot leave these registers split.
+  assign abandon = ~fclk_rst_n & reset_age[2];
+  assign current = abandon ? IDLE : phase;
+  assign take = transfer & ~refuse & (current != WAIT) & (current != ERROR);
+
   always_ff @(posedge fclk) begin
     if (transfer) begin
       pending_address <= ahb_haddr;
       pending_write <= ahb_hwrite;
     end
-    if (!fclk_rst_n) begin
-      phase <= IDLE;
-      ahb_hreadyout <= 1'b0;
-      ahb_hresp <= 1'b0;
+    if (abandon) begin
       ahb_hrdata <= '0;
-    end else begin
-      case (phase)
-        WAIT: begin
-          if (answered) begin
-            if (response_error) begin
-              phase <= ERROR;
-              ahb_hresp <= 1'b1;
-            end else begin
-              phase <= IDLE;
-              ahb_hreadyout <= 1'b1;
-              ahb_hrdata <= response_data;
-            end
+    end
+    case (current)
+      WAIT: begin
+        if (answered) begin
+          if (response_error) begin
+            phase <= ERROR;
+            ahb_hresp <= 1'b1;
+          end else begin
+            phase <= IDLE;
+            ahb_hreadyout <= 1'b1;
+            ahb_hrdata <= response_data;
           end
         end
-        ERROR: begin
+      end
+      ERROR: begin
+        phase <= IDLE;
+        ahb_hreadyout <= 1'b1;
+      end
+      default: begin
+        if (take) begin
+          phase <= legal ? WAIT : ERROR;
+          ahb_hreadyout <= 1'b0;
+          ahb_hresp <= ~legal;
+        end else begin
           phase <= IDLE;
           ahb_hreadyout <= 1'b1;
+          ahb_hresp <= 1'b0;
         end
-        default: begin
-          if (transfer) begin
-            phase <= legal ? WAIT : ERROR;
-            ahb_hreadyout <= 1'b0;
-            ahb_hresp <= ~legal;
-          end else begin
-            ahb_hreadyout <= 1'b1;
-            ahb_hresp <= 1'b0;
-          end
-        end
-      endcase
-    end
+      end
+    endcase
   end
 
   // Send the request once the lclk side is out of reset, and again after a reset of the handshake

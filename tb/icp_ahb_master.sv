@@ -55,6 +55,11 @@ module icp_ahb_master (
     hwrite = 1'b0;
   endtask
 
+  // Drive IDLE from the assertion of HRESETn, as a manager must in reset
+  always @(negedge hresetn) begin
+    drive_idle();
+  end
+
   // Run count (1 to 4) queued transfers back to back, each address phase
   // overlapping the previous data phase. Outputs change 0.1 ns after the
   // sampling edge, because an assignment from a task called in an initial

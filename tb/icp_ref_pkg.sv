@@ -26,6 +26,9 @@ package icp_ref_pkg;
   localparam int FAB_OUT_RESUME = 8;
   localparam int AHB_FIRST_TRANSFER = 20;
 
+  // Rising fclk edges from HRESETn's assertion until hreadyout is 1
+  localparam int AHB_READY_IN_RESET = 2;
+
   // lclk cycles from frst_n's assertion in which the injection path finishes a flit that it was
   // reading, before the ingress FIFO takes flits again
   localparam int INJECT_FINISH_LCLK = 16;

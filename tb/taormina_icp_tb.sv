@@ -91,6 +91,7 @@ module taormina_icp_tb;
   logic         ahb_hwrite;
   logic [2:0]   ahb_hsize;
   logic [31:0]  ahb_hwdata;
+  logic         ahb_hready;
   logic [31:0]  ahb_hrdata;
   logic         ahb_hreadyout;
   logic         ahb_hresp;
@@ -146,7 +147,7 @@ module taormina_icp_tb;
     .ahb_hwrite    (ahb_hwrite),
     .ahb_hsize     (ahb_hsize),
     .ahb_hwdata    (ahb_hwdata),
-    .ahb_hready    (ahb_hreadyout),
+    .ahb_hready    (ahb_hready),
     .ahb_hrdata    (ahb_hrdata),
     .ahb_hreadyout (ahb_hreadyout),
     .ahb_hresp     (ahb_hresp),
@@ -183,9 +184,39 @@ module taormina_icp_tb;
     .hsize     (ahb_hsize),
     .hwdata    (ahb_hwdata),
     .hrdata    (ahb_hrdata),
-    .hready    (ahb_hreadyout),
+    .hready    (ahb_hready),
     .hresp     (ahb_hresp)
   );
+
+  // Interconnect with the block as its only subordinate: HREADY follows HREADYOUT in a data phase
+  // of the block, and is 1 otherwise, in reset too
+  logic ahb_data_phase;
+  int   ahb_wait_states = 0;
+  int   ahb_last_wait_states = -1;
+
+  always @(posedge fclk or negedge fabric_side_rst_n) begin
+    if (!fabric_side_rst_n) begin
+      ahb_data_phase <= 1'b0;
+    end else if (ahb_hready) begin
+      ahb_data_phase <= ahb_hsel;
+    end
+  end
+
+  assign ahb_hready = ahb_data_phase ? ahb_hreadyout : 1'b1;
+
+  // Count the wait states of each data phase of the block
+  always @(posedge fclk) begin
+    if (!fabric_side_rst_n) begin
+      ahb_wait_states = 0;
+    end else if (ahb_data_phase) begin
+      if (ahb_hreadyout) begin
+        ahb_last_wait_states = ahb_wait_states;
+        ahb_wait_states = 0;
+      end else begin
+        ahb_wait_states++;
+      end
+    end
+  end
 
   icp_fabric_source u_source (
     .fclk   (fclk),
@@ -607,6 +638,27 @@ module taormina_icp_tb;
       if (fabric_reset_cycles > icp_ref_pkg::FAB_OUT_VALID_FALL_FABRIC
           || link_reset_cycles > icp_ref_pkg::FAB_OUT_VALID_FALL_LINK) begin
         fail("fab_out_valid is 1 while a side of the egress FIFO is in reset");
+      end
+    end
+  end
+
+  // HREADYOUT must be 1 while HRESETn is asserted, from the bound's edge after the assertion. The
+  // start-up reset is not judged, since the block's registers start unknown there.
+  bit ahb_reset_check = 0;
+  int ahb_reset_edges = 0;
+  bit ahb_reset_reported = 0;
+
+  always @(posedge fclk) begin
+    if (frst_n) begin
+      ahb_reset_edges = 0;
+      ahb_reset_reported = 1'b0;
+    end else begin
+      ahb_reset_edges++;
+      if (ahb_reset_check && ahb_reset_edges > icp_ref_pkg::AHB_READY_IN_RESET && ahb_hreadyout !== 1'b1
+          && !ahb_reset_reported) begin
+        fail($sformatf("hreadyout is %b %0d fclk edges after HRESETn was asserted", ahb_hreadyout,
+                       ahb_reset_edges - 1));
+        ahb_reset_reported = 1'b1;
       end
     end
   end
@@ -1945,6 +1997,111 @@ module taormina_icp_tb;
     review_traffic_off();
   endtask
 
+  // hreadyout must stay 1 from a reset's assertion until its release, in the runs that watch it
+  bit reset_ready_watch = 0;
+  bit reset_ready_reported = 0;
+
+  always @(ahb_hreadyout or posedge fclk or negedge fclk) begin
+    if (reset_ready_watch && ahb_hreadyout !== 1'b1 && !reset_ready_reported) begin
+      fail($sformatf("hreadyout is %b while the reset is asserted", ahb_hreadyout));
+      reset_ready_reported = 1'b1;
+    end
+  end
+
+  // A reset held for 9 fclk cycles and released at the given phase of fclk, then one AHB-Lite transfer
+  // offered in the first cycle after the release with HREADY 1: a write of PORT_MAP, read back, or a
+  // read of ID. The transfer must be taken and answered after wait states.
+  int fewest_wait_states = -1;
+  int longest_first_transfer = -1;
+
+  task automatic ahb_after_reset(input int which, input int step, input bit write);
+    localparam real FCLK_NS = 0.952;
+    string names [3] = '{"frst_n", "lrst_n", "frst_n and lrst_n"};
+    string what;
+    logic [31:0] data;
+    bit error;
+    int unsigned hangs;
+    longint unsigned start;
+
+    what = $sformatf("%s after %s released at phase %0d/8", write ? "PORT_MAP write" : "ID read", names[which],
+                     step);
+    @(posedge fclk);
+    #(FCLK_NS * (real'(step) + 0.5) / 8);
+    if (which != 1) begin
+      frst_n = 1'b0;
+    end
+    if (which != 0) begin
+      lrst_n = 1'b0;
+    end
+    reset_ready_reported = 1'b0;
+    reset_ready_watch = 1'b1;
+    #(9 * FCLK_NS);
+    reset_ready_watch = 1'b0;
+    frst_n = 1'b1;
+    lrst_n = 1'b1;
+
+    // Offer the transfer at once, as the master drives it 0.05 ns after the call
+    start = fcycle;
+    hangs = u_ahb.hangs;
+    ahb_last_wait_states = -1;
+    if (write) begin
+      u_ahb.write(REG_PORT_MAP, 32'h0123_4567, error);
+    end else begin
+      u_ahb.read(REG_ID, data, error);
+    end
+    if (error || u_ahb.hangs != hangs) begin
+      fail($sformatf("%s: error %0d", what, error));
+    end else if (!write && data != ID_VALUE) begin
+      fail($sformatf("%s returned 0x%08h", what, data));
+    end
+    if (ahb_last_wait_states < 1) begin
+      fail($sformatf("%s ended with %0d wait states", what, ahb_last_wait_states));
+    end
+    if (fcycle - start > icp_ref_pkg::AHB_FIRST_TRANSFER) begin
+      fail($sformatf("%s took %0d fclk cycles", what, fcycle - start));
+    end
+    if (fewest_wait_states < 0 || ahb_last_wait_states < fewest_wait_states) begin
+      fewest_wait_states = ahb_last_wait_states;
+    end
+    if (int'(fcycle - start) > longest_first_transfer) begin
+      longest_first_transfer = int'(fcycle - start);
+    end
+    note($sformatf("%s: %0d wait states, ended after %0d fclk cycles", what, ahb_last_wait_states,
+                   fcycle - start));
+
+    // Read the written value back, then restore PORT_MAP
+    if (write) begin
+      reg_read(REG_PORT_MAP, data);
+      if (data != 32'h0123_4567) begin
+        fail($sformatf("%s: PORT_MAP reads 0x%08h", what, data));
+      end
+      reg_write(REG_PORT_MAP, port_map);
+    end
+    if (which != 0) begin
+      wait_links_up(8'hFF, 3000);
+    end
+  endtask
+
+  // A transfer in the first cycle after each reset, with hreadyout 1 through the reset
+  task automatic run_reset_ahb_first_cycle();
+    string parts [3] = '{"fabric", "link", "both"};
+    for (int which = 0; which < 3; which++) begin
+      int unsigned at_start;
+      at_start = failures;
+      note($sformatf("part %s: a write and a read after a release at each of 8 phases", parts[which]));
+      for (int step = 0; step < 8; step++) begin
+        for (int kind = 0; kind < 2; kind++) begin
+          wait_lclk(40 + step);
+          ahb_after_reset(which, step, kind == 0);
+        end
+      end
+      part_done(parts[which], at_start);
+    end
+    wait_lclk(600);
+    note($sformatf("a transfer offered in the first cycle after a release had at least %0d wait states and ended after at most %0d fclk cycles",
+                   fewest_wait_states, longest_first_transfer));
+  endtask
+
   // No fabric flit may enter from STOPPED until the restart
   bit injection_closed = 1'b0;
 
@@ -2883,6 +3040,7 @@ module taormina_icp_tb;
     $timeformat(-9, 1, " ns", 0);
     note("start");
     start_up();
+    ahb_reset_check = 1'b1;
     reset_timing_check = test == "reset_link" || test == "reset_fabric" || test == "reset_rx"
                          || test == "reset_fabric_phases" || test == "reset_split_fault"
                          || test == "reset_first_access" || test == "reset_overlap" || test == "reset_meta";
@@ -2905,6 +3063,7 @@ module taormina_icp_tb;
       "reset_stopped_clock": run_reset_stopped_clock();
       "reset_short": run_reset_short();
       "reset_meta": run_reset_meta();
+      "reset_ahb_first_cycle": run_reset_ahb_first_cycle();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
