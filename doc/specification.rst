@@ -125,13 +125,19 @@ crosses from fclk to lclk in the ingress FIFO (three 64x64 two-clock SRAMs).
 Its 12-bit destination is looked up in the route table, which holds 4,096
 hop lists of 32 bits with 7 check bits each in two 2048x39 SRAMs. A single-bit
 error is corrected, and a double-bit error drops the flit. The lookup is
-pipelined, which adds a few cycles to injection latency only. The flit then
+pipelined and takes 11 cycles from issue to result. A queue of three flits is
+looked up ahead of crossbar input 8, because the flit whose lookup is issued
+after a grant is the head two grants later, 16 cycles on at full rate. The
+lookup therefore adds a few cycles to injection latency only. The flit then
 enters crossbar input 8. A flit whose hop list is empty leaves through the
 egress FIFO (three 64x64 two-clock SRAMs) on the fabric port.
 
 The fabric carries one beat per fclk cycle, which is 0.95 beats per lclk
-cycle (1.05 GHz against 1.107 GHz). Line rate is therefore a property of
-transit traffic between link ports.
+cycle (1.05 GHz against 1.107 GHz), and injection takes it in full. With a
+beat offered in every fclk cycle to eight one-hop routes and every output
+free, 1.000 beats per fclk cycle were taken over 40,000 fclk cycles (top bench
+``test=inject_rate``, ``make bench-runs``). Line rate is therefore a property
+of transit traffic between link ports.
 
 Loops and link latency
 ----------------------

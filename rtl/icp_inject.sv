@@ -41,22 +41,31 @@ module icp_inject (
 
   import icp_pkg::*;
 
-  // Lookup queue, entry 0 is the next flit to request the crossbar
-  logic [1:0]        entry_issued;
-  logic [1:0]        entry_done;
-  logic [1:0]        entry_failed;
-  logic [1:0]        entry_class;
-  logic [1:0][31:0]  entry_hops;
-  logic [1:0]        shifted_issued;
-  logic [1:0]        shifted_done;
-  logic [1:0]        shifted_failed;
-  logic [1:0]        shifted_class;
-  logic [1:0][31:0]  shifted_hops;
-  logic [1:0]        next_issued;
-  logic [1:0]        next_done;
-  logic [1:0]        next_failed;
-  logic [1:0]        next_class;
-  logic [1:0][31:0]  next_hops;
+  // Lookup queue, entry 0 is the next flit to request the crossbar. A lookup takes 11 cycles from
+  // issue to result, and one issued after a grant is the head two grants later, 16 cycles on at
+  // full rate, so three entries keep every head looked up in time.
+  localparam int DEPTH = 3;
+
+  logic [DEPTH-1:0]       entry_issued;
+  logic [DEPTH-1:0]       entry_done;
+  logic [DEPTH-1:0]       entry_failed;
+  logic [DEPTH-1:0]       entry_class;
+  logic [DEPTH-1:0][31:0] entry_hops;
+  logic [DEPTH-1:0]       filled_issued;
+  logic [DEPTH-1:0]       filled_done;
+  logic [DEPTH-1:0]       filled_failed;
+  logic [DEPTH-1:0]       filled_class;
+  logic [DEPTH-1:0][31:0] filled_hops;
+  logic [DEPTH-1:0]       next_issued;
+  logic [DEPTH-1:0]       next_done;
+  logic [DEPTH-1:0]       next_failed;
+  logic [DEPTH-1:0]       next_class;
+  logic [DEPTH-1:0][31:0] next_hops;
+  logic                   head_issued;
+  logic                   head_done;
+  logic                   head_failed;
+  logic                   head_class;
+  logic [31:0]            head_hops;
   logic [2:0]        looked;
   logic [2:0]        lookup_slot;
   logic              flush;
@@ -66,8 +75,8 @@ module icp_inject (
   logic              drop;
   logic              shift;
   logic              issue;
-  logic              issue_position;
-  logic              result_position;
+  logic [1:0]        issue_position;
+  logic [1:0]        result_position;
   logic              head_ready;
   logic [3:0]        head_port;
   logic [2:0]        recent;
@@ -84,54 +93,70 @@ module icp_inject (
   assign flush = ~fifo_ready;
   assign stream_busy = grant | (|grant_delay) | read_active;
   assign quiet = (request == 4'd0) & (recent == 3'd0) & ~stream_busy & ~data_pending & ~lookup_valid
-               & ((entry_issued & ~entry_done) == 2'b00);
-  assign idle = quiet & (entry_issued == 2'b00) & ~beat_valid;
+               & ((entry_issued & ~entry_done) == '0);
+  assign idle = quiet & (entry_issued == '0) & ~beat_valid;
 
   // Drop a flit whose entry failed, once no stream uses the head slot
   assign drop = entry_issued[0] & entry_done[0] & entry_failed[0] & ~stream_busy & ~flush;
   assign shift = grant | drop;
 
-  always_comb begin
-    shifted_issued = shift ? {1'b0, entry_issued[1]} : entry_issued;
-    shifted_done = shift ? {1'b0, entry_done[1]} : entry_done;
-    shifted_failed = shift ? {1'b0, entry_failed[1]} : entry_failed;
-    shifted_class = shift ? {1'b0, entry_class[1]} : entry_class;
-    shifted_hops = shift ? {32'd0, entry_hops[1]} : entry_hops;
-  end
-
   // Issue the next lookup while the queue has room and no lookup waits for the table
-  assign issue = ~flush & ~shifted_issued[1] & ~lookup_valid & ({1'b0, looked} < fifo_count);
-  assign issue_position = shifted_issued[0];
+  assign issue = ~flush & ~entry_issued[DEPTH-1] & ~lookup_valid & ({1'b0, looked} < fifo_count);
   assign fifo_tag_slot = lookup_slot;
 
-  // Results come back in order
-  assign result_position = ~(shifted_issued[0] & ~shifted_done[0]);
-
+  // Find the first free entry, and the oldest lookup in flight, whose result comes next
   always_comb begin
-    next_issued = shifted_issued;
-    next_done = shifted_done;
-    next_failed = shifted_failed;
-    next_class = shifted_class;
-    next_hops = shifted_hops;
+    issue_position = 2'(DEPTH - 1);
+    result_position = 2'(DEPTH - 1);
+    for (int i = DEPTH - 1; i >= 0; i--) begin
+      if (!entry_issued[i]) begin
+        issue_position = 2'(i);
+      end
+      if (entry_issued[i] && !entry_done[i]) begin
+        result_position = 2'(i);
+      end
+    end
+  end
+
+  // Write the lookup and the result into the queue, then shift it after a grant or a drop. Neither
+  // lands in entry 0 when it shifts, because a shift needs entry 0 looked up.
+  always_comb begin
+    filled_issued = entry_issued;
+    filled_done = entry_done;
+    filled_failed = entry_failed;
+    filled_class = entry_class;
+    filled_hops = entry_hops;
     if (issue) begin
-      next_issued[issue_position] = 1'b1;
-      next_done[issue_position] = 1'b0;
-      next_class[issue_position] = fifo_tag[12];
+      filled_issued[issue_position] = 1'b1;
+      filled_done[issue_position] = 1'b0;
+      filled_class[issue_position] = fifo_tag[12];
     end
     if (result_valid) begin
-      next_done[result_position] = 1'b1;
-      next_failed[result_position] = result_failed;
-      next_hops[result_position] = result_hops;
+      filled_done[result_position] = 1'b1;
+      filled_failed[result_position] = result_failed;
+      filled_hops[result_position] = result_hops;
     end
+    next_issued = shift ? {1'b0, filled_issued[DEPTH-1:1]} : filled_issued;
+    next_done = shift ? {1'b0, filled_done[DEPTH-1:1]} : filled_done;
+    next_failed = shift ? {1'b0, filled_failed[DEPTH-1:1]} : filled_failed;
+    next_class = shift ? {1'b0, filled_class[DEPTH-1:1]} : filled_class;
+    next_hops = shift ? {32'd0, filled_hops[DEPTH-1:1]} : filled_hops;
     if (flush && quiet) begin
       next_issued = '0;
       next_done = '0;
     end
   end
 
+  // Present the head that follows a grant at once
+  assign head_issued = shift ? entry_issued[1] : entry_issued[0];
+  assign head_done = shift ? entry_done[1] : entry_done[0];
+  assign head_failed = shift ? entry_failed[1] : entry_failed[0];
+  assign head_class = shift ? entry_class[1] : entry_class[0];
+  assign head_hops = shift ? entry_hops[1] : entry_hops[0];
+
   // Request crossbar input 8 on VC {class, 0} with turn set
-  assign head_ready = shifted_issued[0] & shifted_done[0] & ~shifted_failed[0] & ~flush;
-  assign head_port = (shifted_hops[0][3:0] == 4'd0) ? 4'd8 : shifted_hops[0][7:4];
+  assign head_ready = head_issued & head_done & ~head_failed & ~flush;
+  assign head_port = (head_hops[3:0] == 4'd0) ? 4'd8 : head_hops[7:4];
 
   always_ff @(posedge clk) begin
     entry_class <= next_class;
@@ -167,7 +192,7 @@ module icp_inject (
       end else if (lookup_accept) begin
         lookup_valid <= 1'b0;
       end
-      request <= {1'b0, head_ready & shifted_class[0], 1'b0, head_ready & ~shifted_class[0]};
+      request <= {1'b0, head_ready & head_class, 1'b0, head_ready & ~head_class};
       if (request != 4'd0) begin
         recent <= 3'd4;
       end else if (recent != 3'd0) begin
@@ -181,7 +206,7 @@ module icp_inject (
   assign request_turn = 4'b1111;
 
   // Hold a FIFO that was reset until the streams and lookups in flight are done and the queue is cleared
-  assign fifo_hold = ~quiet | (entry_issued != 2'b00);
+  assign fifo_hold = ~quiet | (entry_issued != '0);
 
   // Write the hop list and the even VC of the class into beat 0
   always_comb begin
@@ -231,9 +256,9 @@ module icp_inject (
   assign fifo_address = {read_slot, read_beat};
   assign fifo_pop = (read_active & (read_beat == 3'd7)) | drop;
 
-  // Grant rules; at most two flits stream or wait for their reads beside the two entries
+  // Grant rules; at most two flits stream or wait for their reads beside the entries
   assert property (@(posedge clk) disable iff (!rst_n)
-    looked <= 3'd4);
+    looked <= 3'(DEPTH + 2));
   assert property (@(posedge clk) disable iff (!rst_n)
     fifo_ready |-> (lookup_slot == fifo_head + looked));
   assert property (@(posedge clk) disable iff (!rst_n)

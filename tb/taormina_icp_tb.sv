@@ -580,6 +580,34 @@ module taormina_icp_tb;
     end
   end
 
+  // Injected flits to random entries of a list with a random class, one flow for each entry and class
+  bit inject_random = 0;
+
+  always @(posedge fclk) begin
+    if (inject_random && inject_dests.size() > 0 && u_source.backlog() < 2) begin
+      int dest;
+      int flow;
+      bit class_bit;
+      dest = inject_dests[$urandom_range(inject_dests.size() - 1)];
+      class_bit = 1'($urandom_range(1));
+      flow = FLOW_INJECT + 2 * dest + int'(class_bit);
+      u_source.push(make_flit(flow, flow_number[flow], {class_bit, 1'b1}, 1'b0, 32'h5A3C_96E1, 12'(dest),
+                              12'hFAB));
+      flow_number[flow]++;
+    end
+  end
+
+  // Allow the loss of the flit whose beat the fabric input can still take at the second fclk edge
+  // after a reset, which is the next flit when the one offered is at its last beat
+  function automatic void expect_second_edge_loss();
+    int index;
+    index = (u_source.beat == 7) ? 1 : 0;
+    if (u_source.backlog() > index) begin
+      lossy_flow = flit_flow(u_source.pending[index]);
+      lossy_number = flit_number(u_source.pending[index]);
+    end
+  endfunction
+
   // Expect each injected flit once its last beat has moved
   always @(posedge fclk) begin
     while (u_source.completed.size() > 0) begin
@@ -1318,10 +1346,7 @@ module taormina_icp_tb;
       board.allow_loss();
       fabric_loss_until = u_source.cycle + 1;
       #0.217;
-      if (u_source.backlog() > 0) begin
-        lossy_flow = flit_flow(u_source.pending[0]);
-        lossy_number = flit_number(u_source.pending[0]);
-      end
+      expect_second_edge_loss();
       note($sformatf("lrst_n asserted, port 0 transmit beat %0d, fabric source beat %0d",
                      gen_link[0].u_monitor.beat, u_source.beat));
       lrst_n = 1'b0;
@@ -1671,10 +1696,7 @@ module taormina_icp_tb;
           // reach its ready register one cycle late, and that beat's flit is lost too
           board.allow_loss();
           fabric_loss_until = u_source.cycle + 2;
-          if (u_source.backlog() > 0) begin
-            lossy_flow = flit_flow(u_source.pending[0]);
-            lossy_number = flit_number(u_source.pending[0]);
-          end
+          expect_second_edge_loss();
           lrst_n = 1'b0;
           wait_lclk(20);
           @(posedge fclk);
@@ -1816,10 +1838,7 @@ module taormina_icp_tb;
   function automatic void expect_link_reset();
     board.allow_loss();
     fabric_loss_until = u_source.cycle + 2;
-    if (u_source.backlog() > 0) begin
-      lossy_flow = flit_flow(u_source.pending[0]);
-      lossy_number = flit_number(u_source.pending[0]);
-    end
+    expect_second_edge_loss();
   endfunction
 
   // Links back up after a reset of the link clock, then transit traffic again
@@ -2628,6 +2647,56 @@ module taormina_icp_tb;
     check_credits_full(600);
   endtask
 
+  // The fabric offers a beat in every fclk cycle, to entries 0 to 7 at random in both classes, each
+  // entry one hop to port 0 to 7, with every output free. Injection must take the fabric's rate.
+  task automatic run_inject_rate();
+    localparam int WINDOW = 40000;
+    longint unsigned taken;
+    longint unsigned offered;
+    real rate;
+
+    inject_dests.delete();
+    for (int entry = 0; entry < 8; entry++) begin
+      route_write(entry, {24'h0, 4'(entry), 4'd1});
+      inject_dests.push_back(entry);
+    end
+    u_source.idle_percent = 0;
+    inject_random = 1'b1;
+    note("fabric offering a beat in every fclk cycle to entries 0 to 7");
+    wait_lclk(1000);
+
+    // Count the beats taken over the window, and check that one was offered in every cycle
+    taken = 0;
+    offered = 0;
+    for (int cycle = 1; cycle <= WINDOW; cycle++) begin
+      @(posedge fclk);
+      if (fab_in_valid) begin
+        offered++;
+        if (fab_in_ready) begin
+          taken++;
+        end
+      end
+      if (cycle % 5000 == 0) begin
+        note($sformatf("measuring, %0d beats taken in %0d fclk cycles, %0d flits checked", taken, cycle,
+                       board.checked));
+      end
+    end
+    rate = real'(taken) / real'(WINDOW);
+    note($sformatf("%0d beats taken in %0d fclk cycles: %0.4f beats per fclk cycle", taken, WINDOW, rate));
+    $display("FIGURE inject_beats_per_fclk_cycle %0.4f", rate);
+    if (offered != WINDOW) begin
+      fail($sformatf("fab_in_valid was 1 in only %0d of %0d fclk cycles", offered, WINDOW));
+    end
+    if (rate < 0.99) begin
+      fail($sformatf("injection took %0.4f beats per fclk cycle, below 0.99", rate));
+    end
+
+    inject_random = 1'b0;
+    stop_injection(400);
+    wait_delivered(5000);
+    check_credits_full(600);
+  endtask
+
   // Route table SEC-DED: one bit corrected and counted, two bits dropped,
   // counted and raised on ahb_irq
   task automatic run_secded();
@@ -3064,6 +3133,7 @@ module taormina_icp_tb;
       "reset_short": run_reset_short();
       "reset_meta": run_reset_meta();
       "reset_ahb_first_cycle": run_reset_ahb_first_cycle();
+      "inject_rate": run_inject_rate();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
