@@ -11,11 +11,12 @@ module icp_link_partner (
 
   import icp_ref_pkg::*;
 
-  localparam int LINK_LATENCY = 16;
+  localparam int DEFAULT_LATENCY = 16;
   localparam real LOOP_ROUNDING = 0.002;
   localparam int HISTORY = 64;
 
   icp_link_endpoint endpoint = new("partner");
+  int link_latency = DEFAULT_LATENCY;
   string name = "partner";
   bit trace = $test$plusargs("trace");
 
@@ -63,6 +64,7 @@ module icp_link_partner (
   int restart_header_acked = 0;
   int restart_sent = 0;
   longint data_beats_on_pins = 0;
+  longint inits_on_pins = 0;
 
   // Receive state
   beat_t line_beats [$];
@@ -100,6 +102,12 @@ module icp_link_partner (
 
   function void set_ppm(real ppm);
     offset_ppm = ppm;
+  endfunction
+
+  // Cycles each way between the far end's pins and this model; set before the far end leaves reset
+  function void set_latency(int cycles);
+    if (cycles < 1 || cycles + LANE_COUNT > HISTORY) fail(name, $sformatf("link latency %0d is out of range", cycles));
+    link_latency = cycles;
   endfunction
 
   function void set_lane_skew(int lane, int beats);
@@ -318,10 +326,10 @@ module icp_link_partner (
     produced_info[produced % HISTORY] = info;
     produced++;
 
-    // Drive each lane from the beat sent LINK_LATENCY cycles ago, plus its skew
+    // Drive each lane from the beat sent link_latency cycles ago, plus its skew
     slowest = 0;
     for (int lane = 0; lane < LANE_COUNT; lane++) begin
-      index = produced - 1 - LINK_LATENCY - lane_skew[lane];
+      index = produced - 1 - link_latency - lane_skew[lane];
       lanes[48 * lane +: 48] = (index >= 0) ? produced_beats[index % HISTORY][48 * lane +: 48] : 48'd0;
       if (lane_skew[lane] > slowest) slowest = lane_skew[lane];
     end
@@ -332,12 +340,13 @@ module icp_link_partner (
     phy_rx_data <= #(0.05) lanes;
 
     // Note the beat whose last lane has just arrived
-    index = produced - 1 - LINK_LATENCY - slowest;
+    index = produced - 1 - link_latency - slowest;
     if (index >= 0) begin
       tx_info_t present;
       present = produced_info[index % HISTORY];
       marker_on_pins <= present.marker;
       if (!present.marker && present.kind == FLIT_DATA) data_beats_on_pins++;
+      if (!present.marker && present.kind == FLIT_INIT && present.beat == BEATS_PER_FLIT - 1) inits_on_pins++;
       if (!present.marker && present.beat == BEATS_PER_FLIT - 1) begin
         if (present.kind == FLIT_DATA) sent_times[present.seq].push_back($realtime);
         ack_on_pins = present.ack;
@@ -518,7 +527,7 @@ module icp_link_partner (
     line_beats.push_back(phy_tx_data);
     line_times.push_back(previous_edge);
     previous_edge = $realtime;
-    if (line_beats.size() >= LINK_LATENCY) begin
+    if (line_beats.size() >= link_latency) begin
       beat_t beat;
       real launched;
       bit spoiled;

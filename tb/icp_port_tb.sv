@@ -25,6 +25,7 @@ module icp_port_tb;
   localparam int STATUS_HUNTING = 5;
 
   localparam logic [3:0] OWN_DIRECTION = 4'd5;
+  localparam int QUIET_CYCLES = 256;
   localparam real DRIVE_DELAY = 0.05;
 
   // Clocks and resets
@@ -196,6 +197,18 @@ module icp_port_tb;
   longint xb_starts [$];
   bit xb_sof_before = 1'b0;
 
+  // init_ack after a link start
+  bit init_ack_checking = 1'b0;
+  longint inits_at_link_init = 0;
+  int init_acks_checked = 0;
+  bit last_init_ack = 1'b0;
+  int held_init_delay = -1;
+  bit held_word_due = 1'b0;
+  logic [31:0] held_init_word = 32'd0;
+  longint tx_header_cycle = -1;
+  int bad_init_after = -1;
+  logic [31:0] resent_word = 32'hFFFF_FFFF;
+
   // Traffic sources
   bit partner_traffic = 1'b0;
   int partner_limit = 0;
@@ -222,6 +235,35 @@ module icp_port_tb;
 
   function void check(bit condition, string message);
     if (!condition) fail(test, message);
+  endfunction
+
+  // An init flit on phy_tx_data after a link start carries init_ack = 0 through the quiet time, and after it
+  // until an init flit has reached the port. The header on the pins in the ctl_link_init cycle left before.
+  function void check_init_ack();
+    bit barred;
+    longint after;
+    after = cycle - link_init_cycle;
+    last_init_ack = phy_tx_data[3];
+    if (after <= 0) return;
+    if (after <= 3 && held_init_delay < 0) begin
+      held_init_delay = int'(after);
+      held_word_due = 1'b1;
+    end
+    barred = after <= QUIET_CYCLES || u_partner.inits_on_pins == inits_at_link_init;
+    if (!barred) return;
+    init_acks_checked++;
+    if (phy_tx_data[3] !== 1'b0) bad_init_after = int'(after);
+  endfunction
+
+  // Fail on the beat after a header with a wrong init_ack, so that the message can tell which flit it was
+  function void report_bad_init_ack(logic [31:0] word);
+    string name;
+    if (word == 32'd0) name = "an idle or init flit";
+    else if (word == resent_word) name = "the first flit of a replay";
+    else name = "a data flit";
+    fail(test, $sformatf("init flit %0d cycles after ctl_link_init carries init_ack = 1 %s; it is %s",
+                         bad_init_after, bad_init_after <= QUIET_CYCLES ? "within the quiet time"
+                                                                        : "and no init flit has reached the port since", name));
   endfunction
 
   // Flit contents
@@ -375,6 +417,8 @@ module icp_port_tb;
       unmarked_init_allowed = 1'b0;
     end else if (ctl_link_init === 1'b1) begin
       link_init_cycle = cycle;
+      inits_at_link_init = u_partner.inits_on_pins;
+      held_init_delay = -1;
       unmarked_init_allowed = 1'b1;
       xb_starts.delete();
       tx_new_seq = 8'd0;
@@ -393,6 +437,8 @@ module icp_port_tb;
         tx_marker_cycle = cycle;
       end else begin
         kind = phy_tx_data[2:0];
+        tx_header_cycle = cycle;
+        if (kind == FLIT_INIT && init_ack_checking) check_init_ack();
         if (kind == FLIT_INIT) begin
           if (tx_marker_before) begin
             init_after_marker++;
@@ -437,6 +483,11 @@ module icp_port_tb;
         tx_position = 1;
       end
     end else if (!resetting) begin
+      if (tx_position == 1 && held_word_due) begin
+        held_init_word = phy_tx_data[31:0];
+        held_word_due = 1'b0;
+      end
+      if (tx_position == 1 && bad_init_after >= 0) report_bad_init_ack(phy_tx_data[31:0]);
       tx_position = (tx_position + 1) % BEATS_PER_FLIT;
     end
   end
@@ -1471,6 +1522,152 @@ module icp_port_tb;
     finish_run(4000);
   endtask
 
+  task automatic wait_tx_header();
+    int waited;
+    waited = 0;
+    do begin
+      @(negedge lclk);
+      waited++;
+      if (waited > 200) fail(test, "no header on phy_tx_data for 200 cycles");
+    end while (tx_header_cycle != cycle);
+  endtask
+
+  // Pulse ctl_restart and wait for the link start. Returns how many cycles after ctl_link_init an init flit
+  // held in the transmitter left, or -1, and its first payload word.
+  task automatic restart_now(output int held_delay, output logic [31:0] held_word);
+    int waited;
+    pulse_restart();
+    waited = 0;
+    while (ctl_link_init !== 1'b1) begin
+      @(posedge lclk);
+      waited++;
+      if (waited > 8) fail(test, "no ctl_link_init within 8 cycles of ctl_restart");
+    end
+    wait_cycles(BEATS_PER_FLIT + 4);
+    held_delay = held_init_delay;
+    held_word = held_init_word;
+  endtask
+
+  // What the transmitter held at link start, by the first payload word of the flit sent 1 to 3 cycles after it
+  function string held_text(int held_delay, logic [31:0] held_word, string empty_name);
+    string name;
+    if (held_delay < 0) return "no header in the transmitter";
+    if (held_word == 32'd0) name = empty_name;
+    else if (held_word == resent_word) name = "the first header of the replay";
+    else name = "a data header";
+    return $sformatf("%s in the transmitter, sent as an init flit %0d cycles after ctl_link_init", name, held_delay);
+  endfunction
+
+  task automatic run_restart_init_ack();
+    localparam int REPLAY_OFFSETS = 32;
+    int held_delay;
+    logic [31:0] held_word;
+    bit idle_held [4];
+    bit replay_held [4];
+    bit start_held [4];
+    int lost_before;
+    logic [31:0] data;
+    note("restart_init_ack: ctl_restart at every phase of the flit slot, partner 4 cycles away, init_ack checked on every init flit");
+    u_partner.set_latency(4);
+    u_partner.set_am_interval(8);
+    loop_share = 0;
+    init_ack_checking = 1'b1;
+    foreach (idle_held[index]) begin
+      idle_held[index] = 1'b0;
+      replay_held[index] = 1'b0;
+      start_held[index] = 1'b0;
+    end
+    reset_port();
+    wait_link_up(3000);
+    start_traffic(0, 0);
+
+    // Up and idle: each stage of the transmitter holds an idle header in turn
+    for (int delay = 0; delay <= BEATS_PER_FLIT + 1; delay++) begin
+      wait_cycles(40);
+      wait_tx_header();
+      wait_cycles(delay);
+      restart_now(held_delay, held_word);
+      wait_link_up(3000);
+      if (held_delay > 0) idle_held[held_delay] = 1'b1;
+      note($sformatf("up and idle, ctl_restart %0d cycles after a header: %s, %0d init flits checked so far",
+                     delay, held_text(held_delay, held_word, "an idle header"), init_acks_checked));
+    end
+    check(idle_held[1] && idle_held[2] && idle_held[3], "an idle header was not held in every stage of the transmitter at link start");
+
+    // A replay about to begin: the partner takes one crossbar flit with a bad CRC, and ctl_restart follows its request
+    replays_exact = 1'b0;
+    for (int offset = 0; offset < REPLAY_OFFSETS; offset++) begin
+      int requests;
+      int arrived;
+      int waited;
+      wait_cycles(60);
+      csr_read(REG_LOST, data);
+      lost_before = int'(data);
+      requests = u_partner.toggle_cycles.size();
+      arrived = u_xbar.arrived;
+      resent_word = 32'(flit_number);
+      u_partner.corrupt_received_data_flit(3);
+      generator_limit = generator_made + 1;
+      waited = 0;
+      while (u_partner.toggle_cycles.size() == requests) begin
+        @(posedge lclk);
+        waited++;
+        if (waited > 400) fail(test, "the partner never asked for a replay of the bad flit");
+      end
+      wait_cycles(offset);
+      restart_now(held_delay, held_word);
+      wait_link_up(3000);
+      if (held_delay > 0 && held_word == resent_word) replay_held[held_delay] = 1'b1;
+
+      // The flit is counted in LOST unless the partner already took the replayed copy
+      wait_cycles(100);
+      csr_read(REG_LOST, data);
+      check(int'(data) - lost_before <= 1 && (int'(data) - lost_before == 1 || u_xbar.arrived > arrived),
+            $sformatf("LOST rose by %0d for one held flit, which the partner %s", int'(data) - lost_before,
+                      u_xbar.arrived > arrived ? "took" : "never took"));
+      expected_lost += int'(data) - lost_before;
+      note($sformatf("replay asked for, ctl_restart %0d cycles later: %s, %0d init flits checked so far",
+                     offset, held_text(held_delay, held_word, "an idle header"), init_acks_checked));
+    end
+    check(replay_held[1] && replay_held[2] && replay_held[3],
+          "the first flit of a replay was not held in every stage of the transmitter at link start");
+    resent_word = 32'hFFFF_FFFF;
+
+    // In link start after an init flit arrived: the partner stays in its own link start, deaf to the port
+    note("the partner restarts and hears nothing, so the port stays in link start with an init flit received");
+    u_partner.set_deaf(1'b1);
+    u_partner.restart();
+    wait_link_down(200);
+    for (int delay = 0; delay <= BEATS_PER_FLIT + 1; delay++) begin
+      int waited;
+      waited = 0;
+      while (!last_init_ack) begin
+        @(posedge lclk);
+        waited++;
+        if (waited > 1000) fail(test, "the port never sent init_ack = 1 to a partner in link start");
+      end
+      wait_cycles(20);
+      wait_tx_header();
+      wait_cycles(delay);
+      restart_now(held_delay, held_word);
+      if (held_delay > 0) start_held[held_delay] = 1'b1;
+      note($sformatf("in link start, ctl_restart %0d cycles after a header: %s, %0d init flits checked so far",
+                     delay, held_text(held_delay, held_word, "an init header"), init_acks_checked));
+      wait_cycles(QUIET_CYCLES);
+    end
+    check(start_held[1] && start_held[2] && start_held[3], "an init header was not held in every stage of the transmitter at link start");
+    u_partner.set_deaf(1'b0);
+    wait_link_up(3000);
+
+    // Traffic after the restarts
+    start_traffic(200, 200);
+    wait_cycles(1000);
+    registers_exact = 1'b0;
+    credit_totals_exact = 1'b0;
+    finish_run(4000);
+    note($sformatf("%0d init flits checked for init_ack = 0 after %0d link starts", init_acks_checked, link_inits));
+  endtask
+
   initial begin
     logic [31:0] seed;
     real ppm;
@@ -1489,6 +1686,7 @@ module icp_port_tb;
     u_partner.set_am_interval(16);
     u_xbar.configure(OWN_DIRECTION, test inside {"workload", "crc_full", "ppm_fast", "ppm_slow", "registers_and_stop"});
     if (test == "busy") watchdog_cycles = 80000;
+    if (test == "restart_init_ack") watchdog_cycles = 80000;
     note($sformatf("test %s, lclk %.4f ns, rxclk offset %.0f ppm", test, period_ns, ppm));
     check(crc_self_test(), "CRC-64 reference does not give the published check values");
     check(secded_self_test(), "SEC-DED reference does not correct single or flag double errors");
@@ -1506,6 +1704,7 @@ module icp_port_tb;
       "registers_and_stop": run_registers_and_stop();
       "resend_last_slot": run_resend_last_slot();
       "replay_order": run_replay_order();
+      "restart_init_ack": run_restart_init_ack();
       default: fail(test, "unknown test");
     endcase
 
