@@ -31,6 +31,7 @@ module icp_link_partner (
   int corrupt_beats_left = 0;
   int corrupt_flits_left = 0;
   int corrupt_flit_beat = -1;
+  int corrupt_idle_beat = -1;
   logic [2:0] reserved_kind = 3'd0;
   int marker_flip_lane = -1;
   int marker_flip_bit = 0;
@@ -205,6 +206,11 @@ module icp_link_partner (
     corrupt_flit_beat = beat;
   endfunction
 
+  // Corrupt the given payload beat (1 to 6) of the next idle flit sent
+  function void corrupt_next_idle_flit(int beat);
+    corrupt_idle_beat = beat;
+  endfunction
+
   // Send the next data flit with a reserved type and a good CRC
   function void send_reserved_type(logic [2:0] kind);
     reserved_kind = kind;
@@ -292,6 +298,11 @@ module icp_link_partner (
     if (!info.marker && info.kind == FLIT_DATA && corrupt_flit_beat >= 0 && info.beat == corrupt_flit_beat) begin
       beat[130] = ~beat[130];
       corrupt_flit_beat = -1;
+      return beat;
+    end
+    if (!info.marker && info.kind == FLIT_IDLE && corrupt_idle_beat > 0 && info.beat == corrupt_idle_beat) begin
+      beat[130] = ~beat[130];
+      corrupt_idle_beat = -1;
       return beat;
     end
     if (info.marker && marker_flip_lane >= 0) begin

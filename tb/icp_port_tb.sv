@@ -218,6 +218,8 @@ module icp_port_tb;
   int generator_limit = 0;
   int generator_made = 0;
   int flit_number = 0;
+  int partner_share = 0;
+  int share_credit = 0;
 
   // Counters read back at the end
   int expected_crc_errors = 0;
@@ -328,8 +330,16 @@ module icp_port_tb;
                                     {$urandom, 16'($urandom)}));
   endfunction
 
-  // Keep both sources supplied
+  // Keep both sources supplied, or feed the partner a share of its flit slots in percent
   always @(posedge lclk) begin
+    if (partner_share > 0) begin
+      share_credit += partner_share;
+      if (share_credit >= 100 * BEATS_PER_FLIT) begin
+        share_credit -= 100 * BEATS_PER_FLIT;
+        u_partner.queue_flit(partner_flit());
+        partner_made++;
+      end
+    end
     if (partner_traffic) begin
       while (u_partner.pending_count() < 12 && (partner_limit < 0 || partner_made < partner_limit)) begin
         u_partner.queue_flit(partner_flit());
@@ -1668,6 +1678,87 @@ module icp_port_tb;
     note($sformatf("%0d init flits checked for init_ack = 0 after %0d link starts", init_acks_checked, link_inits));
   endtask
 
+  // One payload bit of one idle flit toward the port is flipped. The port asks once for a replay, drops the
+  // copies of flits it already has, and stops waiting once an idle flit shows that nothing is missing.
+  task automatic run_idle_error(bit busy);
+    localparam int WATCH_CYCLES = 3000;
+    logic [31:0] data;
+    longint error_cycle;
+    longint last_waiting;
+    int requests;
+    int replays;
+    int sent_before;
+    int resent_before;
+    int resent;
+    int reads;
+    if (busy) note("idle_error_busy: a bad idle flit toward the port, partner 10 cycles away sending data at 70% of line rate");
+    else note("idle_error_quiet: a bad idle flit toward the port, link quiet and every flit acknowledged");
+    u_partner.set_latency(10);
+    reset_port();
+    wait_link_up(3000);
+    if (busy) begin
+      partner_share = 70;
+      start_traffic(0, 0);
+      wait_cycles(2000);
+    end else begin
+      start_traffic(100, 100);
+      wait_cycles(1500);
+      drain(4000);
+    end
+
+    // Flip a bit of the next idle flit
+    requests = u_partner.endpoint.requests_seen;
+    replays = u_partner.endpoint.replays;
+    sent_before = u_partner.endpoint.new_flits;
+    resent_before = u_partner.endpoint.data_sent - u_partner.endpoint.new_flits;
+    u_partner.corrupt_next_idle_flit(3);
+    expected_crc_errors++;
+    while (u_partner.corrupt_idle_beat >= 0) @(posedge lclk);
+    error_cycle = cycle;
+    note("idle flit sent with a payload bit flipped");
+
+    // Watch STATUS bit 4 and the requests that reach the partner
+    last_waiting = -1;
+    reads = 0;
+    while (cycle - error_cycle < WATCH_CYCLES) begin
+      csr_read(REG_STATUS, data);
+      reads++;
+      if (data[STATUS_WAITING]) last_waiting = cycle;
+      if (reads % 100 == 0) begin
+        note($sformatf("%0d cycles after the error: %0d replay requests seen by the partner, %0d replays, %0d new flits sent",
+                       cycle - error_cycle, u_partner.endpoint.requests_seen - requests, u_partner.endpoint.replays - replays,
+                       u_partner.endpoint.new_flits - sent_before));
+      end
+      wait_cycles(4);
+    end
+    resent = u_partner.endpoint.data_sent - u_partner.endpoint.new_flits - resent_before;
+    note($sformatf("%0d STATUS reads, waiting for a replay last seen %0d cycles after the error",
+                   reads, last_waiting < 0 ? -1 : last_waiting - error_cycle));
+    note($sformatf("the partner resent %0d flits, which the port had taken before the replay reached it", resent));
+    note($sformatf("the partner sent %0d new data flits in %0d cycles, %0d%% of flit slots",
+                   u_partner.endpoint.new_flits - sent_before, WATCH_CYCLES,
+                   (u_partner.endpoint.new_flits - sent_before) * BEATS_PER_FLIT * 100 / WATCH_CYCLES));
+    check(u_partner.endpoint.requests_seen - requests == 1,
+          $sformatf("the port asked for %0d replays after one bad idle flit", u_partner.endpoint.requests_seen - requests));
+    check(u_partner.endpoint.replays - replays == 1,
+          $sformatf("the partner replayed %0d times for one bad idle flit", u_partner.endpoint.replays - replays));
+    check(last_waiting < 0 || last_waiting - error_cycle < 200,
+          $sformatf("STATUS shows the port waiting for a replay %0d cycles after the error", last_waiting - error_cycle));
+    csr_read(REG_STATUS, data);
+    check(!data[STATUS_WAITING], "STATUS shows the port waiting for a replay at the end");
+    if (busy) begin
+      check(u_partner.endpoint.new_flits - sent_before >= WATCH_CYCLES * 60 / 100 / BEATS_PER_FLIT,
+            "the partner sent less than 60% of line rate");
+      check(resent > 0, "the replay resent no flit that the port already had");
+    end
+
+    // Nothing lost or duplicated on the way to the crossbar
+    partner_share = 0;
+    finish_run(4000);
+    check(u_xbar.lost_rx == 0, $sformatf("%0d flits to the crossbar were discarded", u_xbar.lost_rx));
+    note($sformatf("%0d flits reached the crossbar once each, in order", u_xbar.delivered));
+  endtask
+
   initial begin
     logic [31:0] seed;
     real ppm;
@@ -1705,6 +1796,8 @@ module icp_port_tb;
       "resend_last_slot": run_resend_last_slot();
       "replay_order": run_replay_order();
       "restart_init_ack": run_restart_init_ack();
+      "idle_error_busy": run_idle_error(1'b1);
+      "idle_error_quiet": run_idle_error(1'b0);
       default: fail(test, "unknown test");
     endcase
 

@@ -603,7 +603,9 @@ package icp_ref_pkg;
     int markers_sent;
     int replays;
     int replay_requests;
+    int requests_seen;
     int crc_errors;
+    int duplicates;
     int accepted_count;
     int lost;
     int drained;
@@ -627,7 +629,9 @@ package icp_ref_pkg;
       markers_sent = 0;
       replays = 0;
       replay_requests = 0;
+      requests_seen = 0;
       crc_errors = 0;
+      duplicates = 0;
       accepted_count = 0;
       lost = 0;
       drained = 0;
@@ -880,6 +884,7 @@ package icp_ref_pkg;
     function void receive(ref rx_info_t info);
       beat_t header;
       logic [2:0] kind;
+      logic [7:0] behind;
       header = info.flit[0];
       kind = header_type(header);
       if (!info.good) begin
@@ -920,12 +925,20 @@ package icp_ref_pkg;
       if (header_replay_req(header) != toggle_seen) begin
         toggle_seen = header_replay_req(header);
         replay_wanted = 1'b1;
+        requests_seen++;
         info.replay_asked = 1'b1;
       end
-      if (kind == FLIT_DATA && header_seq(header) == expected) begin
+      // A data flit with seq E-32 to E-1 is a duplicate from a replay, and a good idle flit with seq E
+      // shows that nothing is missing
+      behind = expected - header_seq(header);
+      if (kind == FLIT_DATA && behind == 8'd0) begin
         accept(info.flit);
         info.accepted = 1'b1;
-      end else if (header_seq(header) != expected) begin
+      end else if (kind == FLIT_DATA && int'(behind) <= MAX_HELD) begin
+        duplicates++;
+      end else if (kind == FLIT_IDLE && behind == 8'd0) begin
+        waiting = 1'b0;
+      end else begin
         flits_lost();
       end
     endfunction
