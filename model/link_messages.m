@@ -1,10 +1,11 @@
 -- Link protocol message model
 
--- Sizes. Sequence numbers are modulo 3 with at most 2 flits held, the
--- smallest go-back-N window that replays more than one flit and stays sound
--- (window below the modulus). Two VCs share a partner buffer of one reserved
--- slot each and a pool of one, so a second flit on either VC takes the pool
--- and the other VC then waits for its reserved slot only. Each channel holds
+-- Sizes. At most 2 flits are held, the smallest go-back-N window that
+-- replays more than one flit. Sequence numbers are modulo 4, the smallest
+-- modulus at which a receiver tells a replayed duplicate (E-2 or E-1) from a
+-- flit after a gap (E+1). Two VCs share a partner buffer of one reserved slot
+-- each and a pool of one, so a second flit on either VC takes the pool and
+-- the other VC then waits for its reserved slot only. Each channel holds
 -- two flits, enough for a stale init to sit behind or ahead of a newer flit.
 -- Port 0's crossbar offers three flits and port 1's none. Both ports run the
 -- whole protocol, and the reverse channel carries acks, credits and replay
@@ -15,7 +16,7 @@
 -- received init are not limited.
 
 const
-  SEQ_MOD: 3;
+  SEQ_MOD: 4;
   WINDOW: 2;
   NUM_VC: 2;
   POOL: 1;
@@ -83,6 +84,8 @@ var
   announcing: array [port_t] of boolean;
   faults: 0..FAULTS;
   restarts: 0..RESTARTS;
+  unanswered_faults: -1..FAULTS;
+  idle_corrupted: boolean;
 
 -- Helpers
 
@@ -299,6 +302,9 @@ begin
   if !port[p].waiting then
     port[p].replay_req := !port[p].replay_req;
     port[p].waiting := true;
+    if unanswered_faults >= 0 then
+      unanswered_faults := unanswered_faults - 1;
+    end;
   end;
 end;
 
@@ -355,9 +361,21 @@ begin
       port[p].acted_req := f.replay_req;
       port[p].send_seq := seq_add(port[p].last_ack, 1);
     end;
+    -- a data flit with seq E-2 or E-1 is a duplicate from a replay, and an idle
+    -- flit with seq E shows that nothing is missing
     if f.kind = DATA & f.seq = port[p].expected then
       accept(p, f);
-    elsif f.seq != port[p].expected then
+    elsif f.kind = DATA & seq_diff(port[p].expected, f.seq) <= WINDOW then
+      cover "replayed duplicate dropped" true;
+      if idle_corrupted then
+        cover "duplicate dropped after a corrupted idle flit" true;
+      end;
+    elsif f.kind = IDLE & f.seq = port[p].expected then
+      if port[p].waiting then
+        cover "wait ended by an idle flit" true;
+      end;
+      port[p].waiting := false;
+    else
       detect_loss(p);
     end;
   end;
@@ -410,6 +428,8 @@ begin
   end;
   faults := 0;
   restarts := 0;
+  unanswered_faults := 0;
+  idle_corrupted := false;
 end;
 
 startstate "both ports out of reset"
@@ -551,6 +571,10 @@ ruleset p: port_t do
   ==>
   begin
     faults := faults + 1;
+    unanswered_faults := unanswered_faults + 1;
+    if channel[partner(p)].flits[0].kind = IDLE then
+      idle_corrupted := true;
+    end;
     pop(partner(p));
     if port[p].link = UP & !port[p].quiet then
       detect_loss(p);
@@ -562,6 +586,7 @@ ruleset p: port_t do
   ==>
   begin
     faults := faults + 1;
+    unanswered_faults := unanswered_faults + 1;
     pop(partner(p));
   end;
 
@@ -609,6 +634,11 @@ invariant "pool count matches the VC counts"
     port[p].pool_free + pool_granted(p) = POOL
   end;
 
+-- Requests from the re-request timer are not counted, since they stand for
+-- a lost request or replay.
+invariant "one replay request per fault"
+  unanswered_faults >= 0;
+
 invariant "allocator covers the partner's buffer"
   forall p: port_t do
     (port[p].link = UP & port[partner(p)].link = UP)
@@ -617,7 +647,8 @@ invariant "allocator covers the partner's buffer"
 
 liveness "every flit forwarded or counted once faults stop"
   !budgets_spent() | forall p: port_t do
-    port[p].link = UP & next_id[p] = offered(p) & held_count(p) = 0
+    port[p].link = UP & !port[p].waiting
+    & next_id[p] = offered(p) & held_count(p) = 0
     & port[p].pool_free = POOL
     & (forall v: vc_t do port[p].held[v] = 0 end)
     & (forall i: id_t do

@@ -1,18 +1,19 @@
 -- Replay and ack pipeline model
 
 -- Sizes. One partition with the link up and an abstract link partner that
--- sees this port's flits without delay. The clock rule is one lclk cycle,
--- and the rules before it make the environment's choices for that cycle.
--- Flits are 8 beats and a marker takes one beat. Sequence numbers are modulo
--- 4 and the replay buffer holds 2 flits, indexed by sequence number modulo 2,
--- so a third flit reuses the first one's entry. The receive side has 3 VC
--- slots for 2 VCs, which the partner counts as one reserved slot each and a
--- pool of one. The crossbar offers 3 flits and the partner sends 2, enough
--- for the replay buffer to wrap and for two flits on one VC. A run has at
--- most one flit corrupted or lost, in either direction. Markers are sent
--- before replays only, and the partner's markers arrive as one-cycle gaps
--- before any flit. Stage M is the header mux of the transmit path, and stage
--- C is the first CRC stage of the receive path.
+-- sees this port's flits without delay. The clock rule is one lclk cycle, and
+-- the rules before it make the environment's choices for that cycle. Flits
+-- are 8 beats and a marker takes one beat. Sequence numbers are modulo 4, the
+-- smallest modulus at which a receiver tells a replayed duplicate from a flit
+-- after a gap, and the replay buffer holds 2 flits, indexed by sequence
+-- number modulo 2, so a third flit reuses the first one's entry. The receive
+-- side has 3 VC slots for 2 VCs, which the partner counts as one reserved
+-- slot each and a pool of one. The crossbar offers 3 flits and the partner
+-- sends 2, enough for the replay buffer to wrap and for two flits on one VC.
+-- A run has at most one flit corrupted or lost, in either direction. Markers
+-- are sent before replays only, and the partner's markers arrive as one-cycle
+-- gaps before any flit. Stage M is the header mux of the transmit path, and
+-- stage C is the first CRC stage of the receive path.
 
 const
   BEATS: 8;
@@ -125,6 +126,7 @@ var
   partner_accepted: xb_id_t;
 
   faults: 0..FAULTS;
+  unanswered_faults: -1..FAULTS;
 
   -- choices of the environment for the current cycle
   tx_chosen: boolean;
@@ -237,11 +239,19 @@ begin
   end;
 end;
 
+procedure count_request();
+begin
+  if unanswered_faults >= 0 then
+    unanswered_faults := unanswered_faults - 1;
+  end;
+end;
+
 procedure partner_detect_loss();
 begin
   if !partner_waiting then
     partner_replay_req := !partner_replay_req;
     partner_waiting := true;
+    count_request();
   end;
 end;
 
@@ -289,7 +299,9 @@ begin
   if fate = GOOD then
     partner_takes_header(ack, replay_req, credit);
     if tx_kind = IDLE then
-      if tx_seq != partner_expected then
+      if tx_seq = partner_expected then
+        partner_waiting := false;
+      else
         partner_detect_loss();
       end;
     elsif tx_seq = partner_expected then
@@ -298,7 +310,7 @@ begin
       partner_accepted := partner_accepted + 1;
       partner_expected := seq_add(partner_expected, 1);
       partner_waiting := false;
-    else
+    elsif seq_diff(partner_expected, tx_seq) > WINDOW then
       partner_detect_loss();
     end;
   elsif fate = BAD then
@@ -378,6 +390,7 @@ begin
   if !waiting then
     replay_req := !replay_req;
     waiting := true;
+    count_request();
   end;
 end;
 
@@ -458,7 +471,17 @@ begin
     if f.written then
       release(f.slot);
     end;
-    if f.seq != expected then
+
+    -- a data flit with seq E-2 or E-1 is a duplicate from a replay, and an idle
+    -- flit with seq E shows that nothing is missing
+    if f.data & seq_diff(expected, f.seq) <= WINDOW then
+      cover "replayed duplicate dropped" true;
+    elsif !f.data & f.seq = expected then
+      if waiting then
+        cover "wait ended by an idle flit" true;
+      end;
+      waiting := false;
+    else
       detect_loss();
     end;
   end;
@@ -542,6 +565,7 @@ begin
   end;
   if bad then
     faults := faults + 1;
+    unanswered_faults := unanswered_faults + 1;
   end;
 end;
 
@@ -642,6 +666,7 @@ begin
   partner_waiting := false;
   partner_accepted := 0;
   faults := 0;
+  unanswered_faults := 0;
   clear_choices();
 
   -- the first partner flit is an idle flit already in stage C
@@ -735,6 +760,7 @@ begin
   if at_decision() then
     if tx_fate != GOOD then
       faults := faults + 1;
+      unanswered_faults := unanswered_faults + 1;
     end;
     if partner_timeout then
       partner_replay_req := !partner_replay_req;
@@ -864,6 +890,11 @@ begin
   return n;
 end;
 
+-- Requests from the re-request timers are not counted, since they stand for
+-- a lost request or replay.
+invariant "one replay request per fault"
+  unanswered_faults >= 0;
+
 invariant "partner pool count matches its VC counts"
   partner_pool_free + partner_pool_taken() = 1;
 
@@ -871,6 +902,6 @@ liveness "every flit sent and acknowledged once faults stop"
   !budgets_spent()
   | xb_taken = XB_FLITS & held_count() = 0 & send_seq = next_seq
     & partner_taken = PARTNER_FLITS & accepted = PARTNER_FLITS
-    & partner_held_count() = 0
+    & partner_held_count() = 0 & !waiting & !partner_waiting
     & forall s: slot_t do slot_state[s] = FREE end
     & forall v: vc_t do partner_held[v] = 0 end;
