@@ -177,11 +177,15 @@ Receiving
 The receiver expects sequence number *E* and sends ``ack = E - 1``.
 
 * A good data flit with ``seq = E`` is accepted and *E* advances.
-* A bad flit, a good data flit with ``seq != E``, or a good idle flit with
-  ``seq != E`` shows that flits were lost. If the receiver is not already
+* A good data flit with ``seq`` from ``E-32`` to ``E-1`` is a duplicate, sent
+  again by a replay, of a flit that was already accepted. It is dropped and
+  shows no loss.
+* A bad flit, any other good data flit with ``seq != E``, or a good idle flit
+  with ``seq != E`` shows that flits were lost. If the receiver is not already
   waiting for a replay, it inverts its replay_req toggle and starts waiting.
 * While waiting, it inverts the toggle again every 256 cycles until a good data
-  flit with ``seq = E`` arrives.
+  flit with ``seq = E`` is accepted or a good idle flit with ``seq = E``
+  arrives, which shows that nothing is missing.
 * While the link is up, every good idle or data header updates the
   acknowledgement and the credits of the transmitter on the same port. Init
   flits carry neither. An ack outside the window ``A`` to ``S-1`` is ignored.

@@ -31,16 +31,17 @@ not part of CI.
      - rules fired
      - time
    * - link_messages
-     - 1,744,587
-     - 6,631,297
-     - 68 s
+     - 2,371,077
+     - 8,392,529
+     - 104 s
    * - link_pipeline
-     - 5,150,743
-     - 8,951,363
-     - 181 s
+     - 3,949,461
+     - 6,857,622
+     - 149 s
 
 Both times include the liveness check, which takes about two thirds of the
-pipeline model's run.
+pipeline model's run. They come from one ``make model`` on a machine shared
+with layout runs, and an earlier run of the same models took 86 s and 157 s.
 
 Message model
 -------------
@@ -59,7 +60,7 @@ and credits as running totals per VC in every idle and data header.
      - model
      - design
    * - sequence numbers
-     - modulo 3
+     - modulo 4
      - modulo 256
    * - flits held (window)
      - 2
@@ -83,8 +84,12 @@ and credits as running totals per VC in every idle and data header.
      - 1 per run, either port, at any time
      - unbounded
 
-A window of 2 is the smallest that replays more than one flit, and modulo 3
-is the smallest modulus that keeps it sound. One start state has the link up
+A window of 2 is the smallest that replays more than one flit. Modulo 4 is the
+smallest modulus at which a receiver can tell a replayed duplicate (E-2 or
+E-1) from a flit after a gap (E+1), as the design does with E-32 to E-1 and
+E+1 to E+31. Note that the model also passes at modulo 3, where a flit after a
+gap is dropped as a duplicate and the next idle flit finds the gap instead, so
+the checks do not depend on that distinction. One start state has the link up
 after two flits, so the three flits wrap the sequence numbers. The other has
 both ports just out of reset. Restarts that a received init causes are not
 limited. Two flits in flight let a stale init sit ahead of or behind a newer
@@ -103,26 +108,32 @@ The model checks these properties:
   buffers.
 * Unexpected messages. An acknowledgement outside the transmitter's window, or
   a credit return for a slot that it does not hold, is an error.
+* Replay requests. The two receivers together invert their replay_req toggle
+  on a detected loss no more often than faults have happened, so a bad or
+  lost flit costs one request. Repeats of the re-request timer are not
+  counted, because they stand for a lost request or a lost replay.
 * Progress. From every reachable state, once faults and restarts stop, both
   ports can come up, every offered flit can be taken, forwarded or counted,
-  and every ack and credit can return. This is a liveness property in the
-  form that rumur checks (from every state the goal stays reachable), so it
-  needs no fairness. The model gets there with a rule that spends the rest of
-  the fault and restart budget, and only states whose budget is spent must
-  reach the goal.
+  every ack and credit can return, and neither receiver is left waiting for a
+  replay. This is a liveness property in the form that rumur checks (from
+  every state the goal stays reachable), so it needs no fairness. The model
+  gets there with a rule that spends the rest of the fault and restart budget,
+  and only states whose budget is spent must reach the goal.
 
 Covers show that the colliding cases are reached: a replay request during a
 replay, a replay overtaken by an acknowledgement, a pool slot in use, a
 sequence number that wraps, a restart seen from the partner, a held flit
-counted lost, a counted flit that is still delivered, and a stale init
-discarded in the quiet time.
+counted lost, a counted flit that is still delivered, a stale init discarded
+in the quiet time, a replayed duplicate dropped, a duplicate dropped after a
+corrupted idle flit (new data accepted before the replay arrived), and a wait
+ended by an idle flit.
 
 The model leaves out data flits in the reverse direction, because the two
 directions share only header slots and link start, and the pipeline model
 covers the headers written on replayed flits. It also leaves out more than one
 fault and more than one restart per run in the checked size. Two further runs
-of the same model with 2 data flits passed, one with 2 restarts (590,251
-states, 16 s) and one with 2 faults (1,805,639 states, 65 s). Idle flits are
+of the same model with 2 data flits passed, one with 2 restarts (954,293
+states, 31 s) and one with 2 faults (2,407,349 states, 97 s). Idle flits are
 sent into an empty channel only, because a second idle in flight repeats
 header state that later headers carry too. The re-request timer expires only
 when nothing is on the way to the waiting receiver, because the timer is
@@ -204,11 +215,14 @@ The model checks these properties:
   and writes it.
 * Every partner flit is accepted once and in order, and every flit of this
   port reaches the partner once and in order.
+* Both receivers together ask for a replay on a detected loss no more often
+  than faults have happened, as in the message model.
 * The partner holds a credit for every queued or read VC slot. A good flit
   in sequence always finds a slot, unless a corrupted header ahead of it took
   one.
 * Progress, as in the message model: once faults stop, every flit is sent,
-  acknowledged and read, and every credit returns.
+  acknowledged and read, every credit returns, and neither receiver is left
+  waiting for a replay.
 
 The model leaves out link start, the periodic marker (the marker before a
 replay gives the same 9-cycle slot), hunting and framing, the hop list and
@@ -225,9 +239,10 @@ also after a marker.
 Findings
 --------
 
-Four counterexamples were found, and each led to a change of the protocol,
-which both models now include. Other points were left open by the Taormina-ICP
-interface, and the models had to decide them.
+Five counterexamples were found, and each led to a change of the protocol,
+which both models now include. The fifth was first seen in simulation of the
+partition, and both models now reach it. Other points were left open by the
+Taormina-ICP interface, and the models had to decide them.
 
 .. list-table::
    :header-rows: 1
@@ -281,6 +296,21 @@ interface, and the models had to decide them.
        written").
      - When a written flit is rejected, the younger flit that was written on
        its account is rejected too, and its slot is freed at once.
+   * - 5
+     - messages, pipeline
+     - Port 0 sends an idle flit and then a new flit, and port 1 receives the
+       idle flit with a bad CRC. Port 1 asks for a replay and accepts the new
+       flit, which port 0 then sends again in the replay. Port 1 takes the
+       duplicate, a good data flit with ``seq != E``, as a loss and asks
+       again ("one replay request per fault", 8 rules after the start
+       state). In the design this repeats after every replay for as long as
+       data flows. On a quiet link the replay is empty, no data flit ends the
+       wait, and the receiver asks every 256 cycles for good (the progress
+       property fails once no receiver may be left waiting).
+     - A good data flit with seq E-32 to E-1 is a duplicate from a replay and
+       is dropped without a loss, and a good idle flit with ``seq = E`` ends
+       the wait for a replay, because it shows that nothing is missing. The
+       models use E-2 to E-1.
 
 .. list-table:: Decisions that the models forced
    :header-rows: 1
@@ -359,6 +389,14 @@ they say otherwise.
    slot that just missed the ack register update and the crossing in its slow
    phase. Check every ack loop against 23 cycles. The model's worst case is
    20.
+#. Bad idle flit (finding 5, partition runs ``test=idle_error_busy`` and
+   ``test=idle_error_quiet``). With the partner 10 cycles away, flip one
+   payload bit of one idle flit to the port, once while the partner sends new
+   data in 70% of its flit slots and once on a quiet link with every flit
+   acknowledged. Check that the partner sees exactly one replay_req toggle in
+   the next 3,000 cycles and replays once, that STATUS bit 4 is clear from
+   200 cycles after the error on, and that every flit reaches the crossbar
+   once and in order.
 
 Checks seen to fail
 -------------------
@@ -401,3 +439,14 @@ Each check was seen to fail on a model with one rule broken on purpose.
    * - pipeline
      - ack loop limit set to 19
      - ack loop longer than 23 cycles (limit 19)
+   * - messages
+     - a duplicate counts as a loss, and only an accepted flit ends a wait
+     - one replay request per fault (8,077 states)
+   * - messages
+     - the same, with that invariant left out
+     - every flit forwarded or counted once faults stop (a receiver left
+       waiting, found after 318 s, outside ``make model``)
+   * - pipeline
+     - a duplicate counts as a loss, and only an accepted flit ends a wait,
+       at both ends
+     - one replay request per fault (3,883 states)

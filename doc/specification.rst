@@ -194,6 +194,16 @@ do. A waiting receiver repeats its replay request every 256 cycles, and this
 interval must be longer than the replay round trip, so replay works up to L of
 about 100 cycles.
 
+A replay sends again every flit that the sender holds. When the receiver has
+accepted flits whose acknowledgement had not reached the sender when the
+replay began, as after a bad idle flit on a busy link, the replay begins with
+duplicates of them. The receiver drops a data flit up to 32 behind *E* as a
+duplicate and asks for nothing, and a good idle flit with ``seq = E`` ends its
+wait, so one bit error costs one replay. A duplicate lags *E* by 32 at most
+and a flit after a gap leads it by 31 at most, because the sender holds 32
+flits, and the two cases therefore never meet modulo 256. The rules are in
+*Taormina-ICP interface*, "Receiving".
+
 Receive FIFO depth
 ~~~~~~~~~~~~~~~~~~
 
