@@ -59,8 +59,8 @@ bench-runs: designs/icp_port.json designs/taormina_icp.json $(RTL_SOURCES) $(MAC
   $(BENCH_SCRIPTS)
 	@$(CHECK_ENVIRONMENT) scripts/bench_runs.sh . $(BENCH_RUNS)
 
-# The bench runner on inputs that it must refuse: a listed miss that passes, and a run list line that it
-# cannot read
+# The bench runner on inputs that it must refuse: a listed miss that passes, a run list line that it
+# cannot read, and a design with a fault that only a run of the list finds
 BENCH_FAULTS = $(CHECKS)/bench_faults
 check-faults-bench: $(RTL_SOURCES) $(MACRO_MODELS) $(wildcard tb/*.sv) $(BENCH_SCRIPTS)
 	@rm -rf $(BENCH_FAULTS) && mkdir -p $(BENCH_FAULTS)
@@ -73,6 +73,13 @@ check-faults-bench: $(RTL_SOURCES) $(MACRO_MODELS) $(wildcard tb/*.sv) $(BENCH_S
 	@echo 'taormina_icp +test=reset_overlap width=tb/icp_reset_meta.sv' > $(BENCH_FAULTS)/word.txt
 	@! $(CHECK_ENVIRONMENT) scripts/bench_runs.sh . $(BENCH_FAULTS)/word $(BENCH_FAULTS)/word.txt > $(BENCH_FAULTS)/word.log
 	@grep -E "^BENCH RUNS FAIL: run list: cannot read 'width=tb/icp_reset_meta.sv'" $(BENCH_FAULTS)/word.log
+	@echo "Fault 3: a receiver that takes a good data flit after a gap for no loss, which sign-off's mutant check left alive"
+	@mkdir -p $(BENCH_FAULTS)/gap && cp -r rtl tb designs models $(BENCH_FAULTS)/gap/
+	@sed -i 's/(result_type == TYPE_DATA \&\& !duplicate)/1'"'"'b0/' $(BENCH_FAULTS)/gap/rtl/icp_rx_check.sv
+	@! cmp -s rtl/icp_rx_check.sv $(BENCH_FAULTS)/gap/rtl/icp_rx_check.sv
+	@! BENCH_ONLY=test=gap_loss $(CHECK_ENVIRONMENT) scripts/bench_runs.sh $(BENCH_FAULTS)/gap $(BENCH_FAULTS)/gap_runs \
+	  tb/bench_runs.txt > $(BENCH_FAULTS)/gap.log
+	@grep -E '^  icp_port test=gap_loss: FAIL' $(BENCH_FAULTS)/gap.log
 	@echo "Every fault refused"
 
 # SLVT share of standard cells at each level and over the block

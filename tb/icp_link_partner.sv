@@ -32,6 +32,9 @@ module icp_link_partner (
   int corrupt_flits_left = 0;
   int corrupt_flit_beat = -1;
   int corrupt_idle_beat = -1;
+  bit lose_new_flit = 1'b0;
+  int flits_lost_whole = 0;
+  logic [7:0] lost_whole_seq = 8'd0;
   logic [2:0] reserved_kind = 3'd0;
   int marker_flip_lane = -1;
   int marker_flip_bit = 0;
@@ -211,6 +214,11 @@ module icp_link_partner (
     corrupt_idle_beat = beat;
   endfunction
 
+  // Lose the next new data flit whole on the line, as if it had never been sent; it stays held for replay
+  function void lose_next_new_flit();
+    lose_new_flit = 1'b1;
+  endfunction
+
   // Send the next data flit with a reserved type and a good CRC
   function void send_reserved_type(logic [2:0] kind);
     reserved_kind = kind;
@@ -325,6 +333,15 @@ module icp_link_partner (
 
     last_rx_edge = $realtime;
     beat = endpoint.tx_beat(info);
+
+    // Take the rest of a flit to be lost from the endpoint in this cycle, and send what follows it
+    if (lose_new_flit && !info.marker && info.kind == FLIT_DATA && info.beat == 0 && !info.replayed) begin
+      lose_new_flit = 1'b0;
+      lost_whole_seq = info.seq;
+      flits_lost_whole++;
+      repeat (BEATS_PER_FLIT - 1) void'(endpoint.tx_beat(info));
+      beat = endpoint.tx_beat(info);
+    end
     if (reserved_kind != 3'd0 && !info.marker && info.kind == FLIT_DATA && info.beat == 0) begin
       endpoint.current[0][2:0] = reserved_kind;
       endpoint.current = seal_flit(endpoint.current);

@@ -1759,6 +1759,60 @@ module icp_port_tb;
     note($sformatf("%0d flits reached the crossbar once each, in order", u_xbar.delivered));
   endtask
 
+  // A new data flit lost whole on the line, in a stream of data flits at full rate. The request must
+  // reach the partner within the ack loop's 23 cycles, the line both ways and the beats of the flit
+  // after the gap and of the header that carries the request.
+  task automatic run_gap_loss();
+    localparam int ROUNDS = 8;
+    localparam int LATENCY = 10;
+    localparam int REQUEST_BOUND = 23 + 2 * LATENCY + 2 * BEATS_PER_FLIT + 4;
+    int requests;
+    int replays;
+    longint lost_cycle;
+    longint waited;
+    longint longest;
+    note("gap_loss: a new data flit from the partner lost whole on the line, partner 10 cycles away sending data at full rate");
+    u_partner.set_latency(LATENCY);
+    reset_port();
+    wait_link_up(3000);
+    start_traffic(-1, 0);
+    wait_cycles(1000);
+    longest = 0;
+    for (int round = 0; round < ROUNDS; round++) begin
+      requests = u_partner.endpoint.requests_seen;
+      replays = u_partner.endpoint.replays;
+
+      // Lose the next new flit and time the request that follows
+      u_partner.lose_next_new_flit();
+      while (u_partner.lose_new_flit) @(posedge lclk);
+      lost_cycle = cycle;
+      while (u_partner.endpoint.requests_seen == requests && cycle - lost_cycle < 1000) @(posedge lclk);
+      waited = cycle - lost_cycle;
+      if (waited > longest) longest = waited;
+      note($sformatf("round %0d: seq %0d lost whole, the partner saw the replay request %0d cycles later",
+                     round, u_partner.lost_whole_seq, waited));
+      check(u_partner.endpoint.requests_seen > requests, "no replay request within 1000 cycles of a lost flit");
+      check(waited <= REQUEST_BOUND,
+            $sformatf("the replay request for a lost flit took %0d cycles, over %0d", waited, REQUEST_BOUND));
+
+      // Let the replay run, then count what the gap cost
+      wait_cycles(600);
+      check(u_partner.endpoint.requests_seen - requests == 1,
+            $sformatf("the port asked for %0d replays after one lost flit", u_partner.endpoint.requests_seen - requests));
+      check(u_partner.endpoint.replays - replays == 1,
+            $sformatf("the partner replayed %0d times for one lost flit", u_partner.endpoint.replays - replays));
+    end
+    check(u_partner.flits_lost_whole == ROUNDS,
+          $sformatf("%0d flits were lost whole, %0d planned", u_partner.flits_lost_whole, ROUNDS));
+    note($sformatf("%0d flits lost whole, the longest wait for the request %0d cycles (bound %0d)",
+                   u_partner.flits_lost_whole, longest, REQUEST_BOUND));
+
+    // Every flit reaches the crossbar once and in order
+    finish_run(4000);
+    check(u_xbar.lost_rx == 0, $sformatf("%0d flits to the crossbar were discarded", u_xbar.lost_rx));
+    note($sformatf("%0d flits reached the crossbar once each, in order", u_xbar.delivered));
+  endtask
+
   initial begin
     logic [31:0] seed;
     real ppm;
@@ -1798,6 +1852,7 @@ module icp_port_tb;
       "restart_init_ack": run_restart_init_ack();
       "idle_error_busy": run_idle_error(1'b1);
       "idle_error_quiet": run_idle_error(1'b0);
+      "gap_loss": run_gap_loss();
       default: fail(test, "unknown test");
     endcase
 
