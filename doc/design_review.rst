@@ -715,3 +715,119 @@ fixed.
        pointer still fails them (a scratch run of ``test=workload``).
      - fixed in the ECO patch at 29b518f
 
+   * - An init flit made in the link start cycle carried ``init_ack = 1``.
+       In that cycle ``init_received`` still held the previous link start's
+       value, and both a header demoted to an init flit in the transmitter's
+       last stage and an init flit assembled then took it. A partner past its
+       quiet time went up on the flit although the port had just restarted,
+       and flits that it then sent were lost at its next link start.
+     - Stage 2 writes ``init_ack`` into every init flit, assembled or
+       demoted, as ``init_received`` and not link start. ``icp_port`` bench
+       ``test=restart_init_ack`` pulses ``ctl_restart`` at every stage of an
+       idle header, a replay's first header and an init header, and checks
+       every init flit until an init flit has arrived. Release 1.2's RTL
+       fails it ("init flit 1 cycles after ctl_link_init carries init_ack =
+       1 within the quiet time").
+     - fixed at bc74778; the run passes with 54 link starts and 1,509 init
+       flits checked (``make bench-runs``, run 16)
+   * - One bit error on an idle flit made the receiver ask for replays
+       without end. A data flit accepted before the replay arrived came
+       again in it, and every good data flit with ``seq != E`` counted as a
+       loss. A wait ended only on an accepted data flit, so on a quiet link
+       the request was repeated every 256 cycles.
+     - A data flit 1 to 32 behind *E* is dropped as a duplicate, and a good
+       idle flit with ``seq = E`` ends the wait (*Taormina-ICP interface*,
+       "Receiving"). Both protocol models follow the new rule and check that
+       a receiver asks for no more replays than faults have happened; the
+       old rule fails that check in both models (*Taormina-ICP protocol
+       models*, finding 5). ``icp_port`` bench ``test=idle_error_busy`` and
+       ``test=idle_error_quiet`` flip one bit of one idle flit. Release 1.2's
+       RTL asks for 56 and 12 replays there.
+     - fixed at bc74778, models at 0990f0c; one request and one replay in
+       each run (``make bench-runs``, run 16), and ``make model`` passes
+   * - A link start of a busy output left one VC slot counted as held. The
+       allocator could start a flit on the ``xb_tx_ready`` of the
+       partition's link start cycle, one cycle after the counters were
+       cleared, and the partition discarded that flit, so no credit came
+       back for it. CREDIT_o then read, for example, ``0C0010`` after a
+       drain.
+     - The counters are cleared in the cycle after ``link_init`` as well.
+       Top bench ``test=restart_credit`` restarts the far end of port 3 80
+       times under full load and reads every CREDIT_o after each drain.
+       Release 1.2's RTL fails 7 of 80 drains.
+     - fixed at ec5a033; 0 of 80 drains fail (``make bench-runs``, run 16)
+   * - The VCs of one input were not served in round-robin order. The VC
+       pointer moved after every offer, won or lost, so an input that lost
+       most offers to other inputs always won with the same VC, and a VC 1
+       flit waited behind 125 VC 0 grants of its input.
+     - The pointer moves on a grant only. An output whose ``xb_tx_ready``
+       has been 0 for 15 cycles is held off, and its VCs leave the choice,
+       so that a VC whose output stays not ready does not keep the other
+       VCs of its input waiting. Top bench ``test=vc_turns`` checks the
+       order on the reported case, with random VCs on every input, and
+       through a link start. Release 1.2's RTL fails it.
+     - fixed at ac6830a; no grant passed over an asking VC in 2,980 grants
+       (``make bench-runs``, run 16)
+   * - An AHB-Lite transfer offered in the first fclk cycle after HRESETn
+       was lost, and ``hreadyout`` was 0 in reset. The address phase logic
+       took the synchronized fabric reset, which holds for two edges after
+       the release.
+     - The address phase logic runs through the synchronized reset. A
+       transfer taken while it is low is held in its data phase until the
+       crossing is out of reset, any other is abandoned, which keeps
+       ``hreadyout`` at 1, and an address phase at the first two edges of a
+       reset is ignored. Top bench ``test=reset_ahb_first_cycle`` offers a
+       write of PORT_MAP or a read of ID in the first cycle after
+       ``frst_n``, ``lrst_n`` or both, at 8 phases. Release 1.2's RTL fails
+       it 96 times.
+     - fixed at 8a395f5; the run passes with 12 or 13 wait states (``make
+       bench-runs``, run 16)
+   * - Injection took 0.943 beats per fclk cycle. A route lookup was issued
+       only when the two-entry queue had room, and a lookup takes 11 cycles,
+       so the next head was looked up later than its grant could come.
+     - The lookup queue holds three flits. Top bench ``test=inject_rate``
+       offers a beat in every fclk cycle to eight one-hop routes.
+     - fixed at 53e856d; 1.000 beats per fclk cycle over 40,000 cycles
+       (``make bench-runs``, run 16)
+   * - Weaknesses of the tests above. ``test=restart_init_ack`` accepts
+       ``init_ack = 1`` after the quiet time once any init flit has arrived
+       since link start, which is looser than the RTL's rule. The hold-off
+       bound rests on a probe: over 11 top runs and all 8 ports, a marker or
+       the flits ahead kept ``xb_tx_ready`` at 0 for 8 cycles at most. The
+       second clear cycle and the hold-off are reached only by the run list's
+       runs, not by the twelve runs of sign-off's bench and mutant checks.
+       ``test=inject_rate`` writes no route table entry during the run. No
+       run repeats the restart of every chip at the top level, where the
+       stale ``init_ack`` lost flits. The message model treats a grant and the
+       credit clear of a link start as single steps, so it cannot show the
+       stale credit.
+     - none
+     - open
+   * - After HRESETn is asserted, ``hreadyout`` is 1 from the second fclk
+       edge, and at power-up from the fourth, because the bridge's
+       registers take a synchronous reset (no scan flop of the kit has an
+       asynchronous one).
+     - none; the interface gives the bound ("Reset timing at the ports")
+     - open, by reasoning
+   * - Survivors of sign-off's mutant checks on release 1.3 (run 16)
+       beside those listed above. At the partition, the new receive rule's
+       gap term (a good data flit neither in order nor a duplicate taken as
+       no loss) survived, because every partition run that loses a flit
+       also sends an idle flit or a bad CRC soon after. At the top, two
+       mutants of partition logic in one port survived: the oldest ready
+       bit of the transmit buffer's start window (``ready_past[8]`` of
+       ``u_port5``) at 0, and the transmit buffer's ``in_valid`` term of
+       ``drained_before`` (``u_port2``) at 1. Both only let a replay begin
+       ahead of a flit that is already on its way from the crossbar, which
+       the top's twelve runs never meet.
+     - ``icp_port`` bench ``test=gap_loss`` loses a new data flit whole in a
+       stream at full rate and times the replay request. It kills the
+       partition's survivor (167 cycles against 63), as ``make
+       check-faults-bench`` shows. The partition bench's
+       ``test=replay_order``, one of sign-off's twelve partition runs,
+       kills each top survivor applied to every port ("flit from xb_tx in
+       cycle 8668 sent in cycle 8690, after the replay begun in cycle
+       8673"), in a probe with ``make bench-runs`` on a mutated copy.
+     - partition survivor killed by a run of the list at 3f9fc03; the top
+       survivors stay alive in the top's own draw, which runs only the
+       top's twelve runs

@@ -97,7 +97,7 @@ memory with 6.1 mW at SS. Sign-off takes a partition's current at the middle
 of each of its supply pin straps, and a memory's at the middle of each of its
 M4 supply pins, so the top's figure below is read at the worst partition pin.
 
-.. list-table:: Static drop at SS, 0.63 V, at the worst partition pin (run 13, release 1.1)
+.. list-table:: Static drop at SS, 0.63 V, at the worst partition pin (run 16, release 1.3)
    :header-rows: 1
 
    * - rail
@@ -106,21 +106,21 @@ M4 supply pins, so the top's figure below is read at the worst partition pin.
      - sum
      - limit
    * - VDD
-     - 2.71 mV (0.430%)
-     - 8.62 mV (1.37%, ``u_port3``)
-     - 11.33 mV (1.80%)
+     - 2.74 mV (0.434%)
+     - 8.63 mV (1.37%, ``u_port3``)
+     - 11.37 mV (1.80%)
      - 2% (12.6 mV)
    * - VSS
-     - 2.50 mV (0.397%)
-     - 9.35 mV (1.48%, ``u_port6``)
-     - 11.85 mV (1.88%)
+     - 2.23 mV (0.353%)
+     - 9.37 mV (1.49%, ``u_port6``)
+     - 11.60 mV (1.84%)
      - 2% (12.6 mV)
 
 These partition pins are also the top's worst points on each rail. The
 fabric FIFO memories on the north edge stand up to 36 um beyond the last VDD
 bump row of the assumed array, and their own grid (0.6 um M5 straps with one
-over the middle of the pins, and M6 straps at 1.35 um) holds them to 8.16 mV
-(1.30%) on VDD. With a bump row nearer the north edge your own analysis may
+over the middle of the pins, and M6 straps at 1.35 um) holds them to 8.15 mV
+(1.29%) on VDD in run 16. With a bump row nearer the north edge your own analysis may
 read less there.
 
 Clocks
@@ -165,39 +165,39 @@ beside its capture registers, and fclk enters the center from the north edge.
      - run
    * - lclk insertion
      - 600
-     - 525.0
-     - 335.5
-     - run 12
+     - 537.0
+     - 335.7
+     - run 16
    * - lclk skew
      - 100
-     - 51.5
-     - 75.0
-     - run 12
+     - 49.4
+     - 61.5
+     - run 16
    * - spread of the eight partition ``lclk`` pins
      - 30
-     - 6.0
-     - 5.0
-     - run 12
+     - 5.5
+     - 4.8
+     - run 16
    * - rxclk insertion
      - 350
-     - 199.6
-     - 107.1
-     - run 12
+     - 191.0
+     - 104.5
+     - run 16
    * - rxclk skew
      - 80
-     - 5.7
-     - 5.5
-     - run 12
+     - 5.3
+     - 6.5
+     - run 16
    * - fclk insertion
      - 350
-     - 163.3
-     - 89.8
-     - run 12
+     - 170.6
+     - 94.0
+     - run 16
    * - fclk skew
      - 80
-     - 9.9
-     - 6.8
-     - run 12
+     - 7.1
+     - 8.0
+     - run 16
 
 The clock arrival reports among the hand-off views give these figures for the
 delivered layout, with the arrival at the clock and output pins of every

@@ -339,7 +339,10 @@ there the synchronized reset passes through two more stages, and each of those
 register groups enters reset on one clock edge. Elsewhere a split of one cycle
 does no harm (*Taormina-ICP design review*, "Findings during implementation").
 Each crossing resets as a unit, so that no interface accepts a transfer while
-the logic behind it is in reset. The center side of a fabric FIFO can have its
+the logic behind it is in reset. The AHB-Lite bridge samples an address phase
+from the first fclk edge after HRESETn is released, as the protocol allows,
+and holds the transfer in its data phase until the crossing is out of reset.
+The center side of a fabric FIFO can have its
 clock stopped through a whole reset (``frst_n`` in SLEEP), and its registers
 then take the reset only when the clock runs again. The write side of each
 fabric FIFO is therefore released only after the read side's synchronizer has
