@@ -298,3 +298,25 @@ area in um2. A dash means that the stage was not reached.
      - 0
      - 316,327
      - r15_release_1_2
+   * - 16
+     - icp_port
+     - 8a26442
+     - closing run of release 1.3, new build, whole sign-off
+     - +3.49 (sign-off)
+     - 0
+     - +1.22 (sign-off)
+     - 3 tracks on 3 edges
+     - 0
+     - 14,783
+     - r16_release_1_3
+   * - 16
+     - taormina_icp
+     - 8a26442
+     - closing run of release 1.3, new build, whole sign-off
+     - +78.2 (sign-off)
+     - 0
+     - +1.31 (sign-off)
+     - 59
+     - 0
+     - 316,327
+     - r16_release_1_3
