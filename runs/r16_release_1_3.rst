@@ -250,6 +250,13 @@ release had to be recorded. Release 1.3's release bars are therefore not
 run. ``make handoff`` then wrote every view of both levels from the
 closing run's databases in 2 minutes 44 seconds (``HANDOFF PASS``).
 
+CI
+--
+
+``make ci`` runs ``make bench-runs`` and ``make check-faults-bench`` in place
+of the ECO's bench scripts. ``.ci/run`` passed on a clean clone of commit
+539fb33 with an empty HOME in 14 minutes 47 seconds, alone on the machine.
+
 What went unchecked
 -------------------
 
