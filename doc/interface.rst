@@ -328,8 +328,8 @@ Partition icp_port
      - out
      - 16
      - lclk
-     - bits ``[4v+3:4v]``: logical direction of the head flit of VC *v*, or 8
-       for the fabric
+     - bits ``[4v+3:4v]``: direction in segment 0 of the head flit of VC *v*,
+       or 8 when that segment is empty; 8 to 15 lead to the fabric
    * - xb_rx_req_turn
      - out
      - 4
@@ -672,7 +672,7 @@ are whole: 8 beats, beat 0 first, with no marker between beats. Valid, once
 high, stays high until the beat moves, and its data does not change. The
 injection path reads dest and bit 5 of beat 0 of each flit; link control
 fields and the hop list of an injected flit are ignored and rewritten. An
-ejected flit is delivered as received, with an empty hop list.
+ejected flit is delivered as received, its hop list included.
 
 The injection lookup reads the route table entry ``dest``. A single-bit error
 in the entry is corrected and counted. A double-bit error drops the flit,
@@ -764,8 +764,8 @@ access crosses to lclk and back, so the subordinate inserts wait states.
 
 A write to CREDIT_o in the same cycle as a grant or credit return on that
 output takes effect and the grant or return is lost, so software writes credit
-counters only while the sequencer is STOPPED, GATED or SLEEP. The link start
-that RESTART begins sets every CREDIT_o to 0, 0, 0, 0, 12, which is the credit
+counters only while the sequencer is GATED or SLEEP. The link start that
+RESTART begins sets every CREDIT_o to 0, 0, 0, 0, 12, which is the credit
 reload of a restart.
 
 Each route table entry is stored as 39 bits, ``{check[6:0], hops[31:0]}``.
@@ -773,9 +773,9 @@ The code is an extended Hamming code. Hamming positions 1 to 38 that are not
 powers of two hold hop list bits 0 to 31 in ascending order. Check bit *k*
 (*k* = 0 to 5) is the XOR of the hop list bits whose position has bit *k* set,
 and check bit 6 is the XOR of all 32 hop list bits and check bits 0 to 5. A
-syndrome with odd overall parity and a position of 1 to 38 is a single-bit
-error, which is corrected. A nonzero syndrome with even overall parity, or an
-odd one outside the positions, is a double-bit error.
+syndrome with odd overall parity and a position of 0 (check bit 6) to 38 is a
+single-bit error, which is corrected. A nonzero syndrome with even overall
+parity, or an odd one above 38, is a double-bit error.
 
 A route table read returns the hop list after single-bit correction. Reads
 change neither ECC_COUNT nor IRQ_STATUS; only injection lookups count.
