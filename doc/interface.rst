@@ -16,7 +16,8 @@ flit is 8 beats, beat 0 first. All cycle numbers below count the cycles of the
 clock named for the interface, and "present in cycle *n*" means that the value
 is on the port during cycle *n*. Every output listed here is driven from a
 flip-flop, and every input is captured in a flip-flop, unless the table says
-otherwise.
+otherwise. Register bits that a table does not define read 0 and ignore
+writes.
 
 Flit format
 -----------
@@ -161,9 +162,10 @@ begins the partner's link start.
 While locked, the receiver checks only the beat at each flit boundary. If at
 least 3 of its 4 lanes match, the beat is a marker and is dropped; otherwise it
 is the header of the next flit. Payload beats are never taken as markers, so a
-payload equal to a marker is delivered. After 4 consecutive flits with a bad
-CRC the receiver hunts again and relocks on the next marker. A single bit
-error therefore never moves the flit boundary, and costs one replay at most.
+payload equal to a marker is delivered. After 4 consecutive bad flits (bad CRC
+or reserved type) the receiver hunts again and relocks on the next marker. A
+single bit error therefore never moves the flit boundary, and costs one replay
+at most.
 
 Link protocol
 -------------
@@ -198,7 +200,8 @@ number *S*. Flits ``A+1`` to ``S-1`` are held in the replay buffer, 32 at most.
 
 * A good received header with a replay_req toggle different from the last one
   acted on starts a replay from ``A+1``. The flit being sent is finished first.
-  A replay sends a marker and then every held flit in order. A new request
+  A replay sends a marker and then every held flit in order. Requests that
+  arrive before the replay's marker is sent start one replay. A new request
   during a replay starts it again from the new ``A+1`` after the current flit.
 * A replay begins only once no flit can still arrive from the crossbar. The
   request lowers ``xb_tx_ready``, and the replay's marker waits until every
@@ -230,13 +233,13 @@ replay toggles and credit totals to 0, discards the flits in its replay buffer
 and VC buffers (a flit already being sent to the crossbar is finished first),
 counts the discarded flits in LOST (an upper bound, since a flit already on
 the link can still be delivered), pulses ``ctl_link_init`` and
-``ctl_event``, and sends only init flits, with ``init_ack`` set once it has
-received an init flit. It moves to up when it receives a good init flit with
-``init_ack = 1``, or a good idle or data flit after it has received an init
-flit. Init flits that arrive while up with ``init_ack = 1`` are ignored. A flit
-whose header has not left the transmitter when link start begins is sent as
-an init flit. The data flit that moves a port to up arrives while it is still
-in start, so it is not accepted and comes again by replay.
+``ctl_event``, and sends only init flits, with ``init_ack`` set once an init
+flit has arrived after the quiet time. It moves to up when it receives a good
+init flit with ``init_ack = 1``, or a good idle or data flit after it has
+received an init flit. Init flits that arrive while up with ``init_ack = 1``
+are ignored. A flit whose header has not left the transmitter when link start
+begins is sent as an init flit. The data flit that moves a port to up arrives
+while it is still in start, so it is not accepted and comes again by replay.
 
 Because a VC slot at the partner is freed no earlier than its flit is
 acknowledged, credits keep at most 16 flits unacknowledged in normal
@@ -444,12 +447,14 @@ Partition icp_port
      - out
      - 1
      - lclk
-     - one cycle on entering link start
+     - one cycle on entering link start; after ``lrst_n`` it is 1 until the
+       cycle after the partition's synchronized reset releases
    * - ctl_traffic
      - out
      - 1
      - lclk
-     - one cycle for each data flit received or sent
+     - one cycle for each data flit accepted and each data flit sent, replays
+       included
    * - ctl_event
      - out
      - 1
@@ -547,7 +552,9 @@ later. A write takes effect in the cycle of its ``csr_ack``.
    * - 2
      - CRC_ERRORS
      - RO
-     - flits received with a bad CRC or a reserved type, modulo 2^32
+     - flits received with a bad CRC or a reserved type, modulo 2^32; flits
+       in link start count too, and a flit cut by a re-hunt or a link start
+       may count or not
    * - 3
      - REPLAYS
      - RO
@@ -727,13 +734,14 @@ access crosses to lclk and back, so the subordinate inserts wait states.
      - STATUS
      - RO
      - [7:0] ports idle, [15:8] links up, [16] crossbar and fabric paths
-       empty, [17] traffic since the last read of STATUS (cleared by the
-       read)
+       empty, [17] a flit through the crossbar, or a data flit sent or
+       accepted on a port, since the last read of STATUS (cleared by the read)
    * - 16'h0010
      - IRQ_STATUS
      - RW1C
      - [0] route table double-bit error, [1] a port entered link start,
-       [2] route table single-bit error corrected
+       [2] route table single-bit error corrected; it reads 2 after
+       ``lrst_n``, because every port enters link start
    * - 16'h0014
      - IRQ_ENABLE
      - RW
@@ -741,7 +749,8 @@ access crosses to lclk and back, so the subordinate inserts wait states.
    * - 16'h0018
      - ECC_COUNT
      - RO
-     - [15:0] corrected entries, [31:16] dropped flits
+     - [15:0] injection lookups that corrected a single-bit error, [31:16]
+       dropped flits, each modulo 2^16
    * - 16'h001C
      - PORT_MAP
      - RW
@@ -762,11 +771,17 @@ access crosses to lclk and back, so the subordinate inserts wait states.
      - output port o (0 to 7): [3:0] n0, [7:4] n1, [11:8] n2, [15:12] n3,
        [19:16] free pool count; reset and link start give 0, 0, 0, 0, 12
 
+Other addresses of the control region read 0 and ignore writes. Writes to RO
+registers are ignored, COMMAND reads 0, and a COMMAND write with no bit of
+[4:0] set does nothing. Each gets OKAY.
+
 A write to CREDIT_o in the same cycle as a grant or credit return on that
 output takes effect and the grant or return is lost, so software writes credit
-counters only while the sequencer is GATED or SLEEP. The link start that
-RESTART begins sets every CREDIT_o to 0, 0, 0, 0, 12, which is the credit
-reload of a restart.
+counters only while the sequencer is GATED or SLEEP. Write only consistent
+values: each ``n_v`` at most 13, and a pool count of 12 less the pool slots
+that the counts hold (``n_v - 1`` for each ``n_v`` of 1 or more). The link
+start that RESTART begins sets every CREDIT_o to 0, 0, 0, 0, 12, which is the
+credit reload of a restart.
 
 Each route table entry is stored as 39 bits, ``{check[6:0], hops[31:0]}``.
 The code is an extended Hamming code. Hamming positions 1 to 38 that are not
@@ -839,7 +854,8 @@ side out of reset.
      - Every lclk register resets: crossbar, allocator, credits, VC and replay
        buffers, link state (link start), sequencer (RUN), control registers.
        The receive FIFOs, the fabric FIFOs and the AHB-Lite crossing reset as
-       units, so their fclk and rxclk sides are not ready too.
+       units, so their fclk and rxclk sides are not ready too. The route table
+       keeps its entries.
    * - frst_n
      - The AHB-Lite subordinate and the fclk sides of the fabric FIFOs reset.
        Both fabric FIFOs reset as units: flits in them are lost, and the

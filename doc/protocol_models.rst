@@ -264,7 +264,8 @@ Taormina-ICP interface, and the models had to decide them.
      - A port in start acts on init flits only. Data and idle flits, their
        ack, credits and replay_req included, are ignored until an init flit
        has arrived. The first good idle or data flit after that brings the
-       port up and is then handled as in up.
+       port up, and a data flit that does so is not accepted and comes again
+       by replay.
    * - 2
      - messages
      - A port restarts right after link up, while an init flit with

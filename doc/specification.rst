@@ -666,8 +666,9 @@ beat there is a marker when at least 3 of its 4 lanes are within 3 bit errors
 of their marker. A header lane starts with the inverse of the marker's first
 byte, so it can never be taken for a marker without at least 5 bit errors.
 A single bit error therefore cannot move the flit boundary, and costs at most
-one replay. After 4 flits in a row with a bad CRC the receiver hunts again,
-and the transmitter sends a marker before every replay, so it relocks quickly.
+one replay. After 4 consecutive bad flits (bad CRC or reserved type) the
+receiver hunts again, and the transmitter sends a marker before every replay,
+so it relocks quickly.
 The rules are in *Taormina-ICP interface*, "Alignment markers" and "Receive
 framing".
 
