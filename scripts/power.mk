@@ -32,42 +32,52 @@ POWER_ENVIRONMENT = $(CHECK_ENVIRONMENT) SIMULATOR_POWER_OPTIONS='$(SIMULATOR_PO
   SIMULATOR_STATUS='$(SIMULATOR_STATUS)' SIMULATOR_STOPPED='$(SIMULATOR_STOPPED)' POWER_TIMEOUT='$(POWER_TIMEOUT)' \
   POWER_BENCH='$(POWER_BENCH)' POWER_BENCH_TOP='$(POWER_BENCH_TOP)' POWER_SCOPE='$(POWER_SCOPE)'
 
-# Power of both windows in one session of the top's flow, at the typical corner
-# $(1) workload files and $(2) sleep files without their .window or .saif, $(3) log name
-power_ratio = timeout $(POWER_TIMEOUT) $(call flow_script,taormina_icp,scripts/power_ratio.tcl,$(3),FLOW_VARIANT=power \
+# Power of every window in one session of the top's flow, at the typical corner
+# $(1) workload, $(2) GATED and $(3) SLEEP files without their .window or .saif, $(4) log name
+power_ratio = timeout $(POWER_TIMEOUT) $(call flow_script,taormina_icp,scripts/power_ratio.tcl,$(4),FLOW_VARIANT=power \
   CORNERS=typ POWER_PARTITION=icp_port POWER_SCOPE=$(POWER_SCOPE) POWER_LIMIT_PCT=$(POWER_LIMIT_PCT) \
   POWER_COVERAGE_PCT=$(POWER_COVERAGE_PCT) POWER_SDC=$(abspath constraints/taormina_icp.func.sdc) \
   POWER_LIBS='$(POWER_PARTITION_LIBS)' \
   POWER_TOP_NETLIST=$(abspath $(POWER_TOP_NETLIST)) POWER_TOP_SPEF=$(abspath $(POWER_TOP_SPEF)) \
   POWER_PARTITION_NETLIST=$(abspath $(POWER_PARTITION_NETLIST)) POWER_PARTITION_SPEF=$(abspath $(POWER_PARTITION_SPEF)) \
   POWER_WORKLOAD_WINDOW=$(abspath $(1).window) POWER_WORKLOAD_ACTIVITY=$(abspath $(1).saif) \
-  POWER_SLEEP_WINDOW=$(abspath $(2).window) POWER_SLEEP_ACTIVITY=$(abspath $(2).saif))
+  POWER_GATED_WINDOW=$(abspath $(2).window) POWER_GATED_ACTIVITY=$(abspath $(2).saif) \
+  POWER_SLEEP_WINDOW=$(abspath $(3).window) POWER_SLEEP_ACTIVITY=$(abspath $(3).saif))
 
 .PHONY: check-power-ratio check-faults-power
 check-power-ratio check-faults-power: private THREADS = $(CHECK_THREADS)
 
-# Activity of both windows on the final netlists
+# Activity of every window on the final netlists
+# GATED and SLEEP are windows of one run, test=sleep, which drains the block, gates the partitions, idles,
+# then closes the center and route table gates as well and idles again.
+POWER_WINDOWS = $(POWER)/workload.saif $(POWER)/gated.saif $(POWER)/sleep.saif
 $(STAMPS)/power-activity.hash: $(POWER_TOP_NETLIST) $(POWER_PARTITION_NETLIST) $(MACRO_MODELS) $(POWER_BENCH) \
   $(POWER_SCRIPTS) tools/power.mk tools/checks.mk
-$(POWER)/workload.saif $(POWER)/sleep.saif &: $(STAMPS)/power-activity.hash
-	@$(POWER_ENVIRONMENT) scripts/power_activity.sh workload $(POWER) $(POWER_TOP_NETLIST) $(POWER_PARTITION_NETLIST)
-	@$(POWER_ENVIRONMENT) scripts/power_activity.sh sleep $(POWER) $(POWER_TOP_NETLIST) $(POWER_PARTITION_NETLIST)
+# The three runs go side by side, each on the simulator's two threads.
+$(POWER_WINDOWS) &: $(STAMPS)/power-activity.hash
+	@mkdir -p $(POWER)
+	@$(POWER_ENVIRONMENT) scripts/power_activity.sh workload $(POWER) $(POWER_TOP_NETLIST) $(POWER_PARTITION_NETLIST) & \
+	  workload=$$!; \
+	  $(POWER_ENVIRONMENT) scripts/power_activity.sh gated $(POWER) $(POWER_TOP_NETLIST) $(POWER_PARTITION_NETLIST) +test=sleep & \
+	  gated=$$!; \
+	  $(POWER_ENVIRONMENT) scripts/power_activity.sh sleep $(POWER) $(POWER_TOP_NETLIST) $(POWER_PARTITION_NETLIST) & \
+	  sleep=$$!; \
+	  status=0; for run in $$workload $$gated $$sleep; do wait $$run || status=1; done; exit $$status
 
-check-power-ratio: $(POWER)/workload.saif $(POWER)/sleep.saif $(POWER_TOP_SPEF) $(POWER_PARTITION_SPEF) \
-  scripts/power_ratio.tcl
-	@$(call power_ratio,$(POWER)/workload,$(POWER)/sleep,power_ratio) > $(POWER)/ratio.log 2>&1; status=$$?; \
+check-power-ratio: $(POWER_WINDOWS) $(POWER_TOP_SPEF) $(POWER_PARTITION_SPEF) scripts/power_ratio.tcl
+	@$(call power_ratio,$(POWER)/workload,$(POWER)/gated,$(POWER)/sleep,power_ratio) > $(POWER)/ratio.log 2>&1; status=$$?; \
 	  grep -E '^(Power|POWER)' $(POWER)/ratio.log; \
 	  [ $$status -ne 124 ] || echo "POWER RATIO FAIL: the power session took longer than $(POWER_TIMEOUT) s"; \
 	  exit $$status
 
 # The check on faulty inputs, which it must refuse for the stated reason
-check-faults-power: $(POWER)/workload.saif $(POWER)/sleep.saif $(POWER_TOP_SPEF) $(POWER_PARTITION_SPEF) \
+check-faults-power: $(POWER_WINDOWS) $(POWER_TOP_SPEF) $(POWER_PARTITION_SPEF) \
   scripts/power_ratio.tcl $(POWER_SCRIPTS)
 	@rm -rf $(POWER_FAULTS) && mkdir -p $(POWER_FAULTS)
 	@echo "Fault 1: the workload's activity given for the sleep window too"
 	@cp $(POWER)/workload.saif $(POWER_FAULTS)/same.saif
 	@cp $(POWER)/sleep.window $(POWER_FAULTS)/same.window
-	@! $(call power_ratio,$(POWER)/workload,$(POWER_FAULTS)/same,power_fault_same) > $(POWER_FAULTS)/same.log 2>&1
+	@! $(call power_ratio,$(POWER)/workload,$(POWER)/gated,$(POWER_FAULTS)/same,power_fault_same) > $(POWER_FAULTS)/same.log 2>&1
 	@grep -E '^POWER RATIO FAIL: the sleep activity is identical to the workload activity' $(POWER_FAULTS)/same.log
 	@echo "Fault 2: the sleep run is one that has no sleep window"
 	@! $(POWER_ENVIRONMENT) scripts/power_activity.sh sleep $(POWER_FAULTS) $(POWER_TOP_NETLIST) \
@@ -76,18 +86,18 @@ check-faults-power: $(POWER)/workload.saif $(POWER)/sleep.saif $(POWER_TOP_SPEF)
 	@echo "Fault 3: the sleep window's end moved by 1000 ns"
 	@cp $(POWER)/sleep.saif $(POWER_FAULTS)/short.saif
 	@awk '$$2 == "sleep_to_ns" { $$3 += 1000 } { print }' $(POWER)/sleep.window > $(POWER_FAULTS)/short.window
-	@! $(call power_ratio,$(POWER)/workload,$(POWER_FAULTS)/short,power_fault_short) > $(POWER_FAULTS)/short.log 2>&1
+	@! $(call power_ratio,$(POWER)/workload,$(POWER)/gated,$(POWER_FAULTS)/short,power_fault_short) > $(POWER_FAULTS)/short.log 2>&1
 	@grep -E '^POWER RATIO FAIL: the sleep activity lasts .* but its window is' $(POWER_FAULTS)/short.log
 	@echo "Fault 4: the partitions left out of the sleep activity"
 	@awk '/^\(INSTANCE u_port/ { skip = 1; depth = 0 } skip { depth += gsub(/\(/, "("); depth -= gsub(/\)/, ")"); \
 	  if (depth <= 0) skip = 0; next } { print }' $(POWER)/sleep.saif > $(POWER_FAULTS)/partial.saif
 	@cp $(POWER)/sleep.window $(POWER_FAULTS)/partial.window
-	@! $(call power_ratio,$(POWER)/workload,$(POWER_FAULTS)/partial,power_fault_partial) > $(POWER_FAULTS)/partial.log 2>&1
+	@! $(call power_ratio,$(POWER)/workload,$(POWER)/gated,$(POWER_FAULTS)/partial,power_fault_partial) > $(POWER_FAULTS)/partial.log 2>&1
 	@grep -E '^POWER RATIO FAIL: the sleep activity covers .* of the pins, under' $(POWER_FAULTS)/partial.log
 	@echo "Fault 5: the workload's activity, recorded again, given for the sleep window"
 	@sed 's/^(PROGRAM_NAME .*/&\n/' $(POWER)/workload.saif > $(POWER_FAULTS)/again.saif
 	@cp $(POWER)/sleep.window $(POWER_FAULTS)/again.window
-	@! $(call power_ratio,$(POWER)/workload,$(POWER_FAULTS)/again,power_fault_again) > $(POWER_FAULTS)/again.log 2>&1
+	@! $(call power_ratio,$(POWER)/workload,$(POWER)/gated,$(POWER_FAULTS)/again,power_fault_again) > $(POWER_FAULTS)/again.log 2>&1
 	@grep -E '^POWER RATIO FAIL: the sleep activity lasts .* but its window is' $(POWER_FAULTS)/again.log
 	@echo "Every fault refused"
 

@@ -27,12 +27,13 @@ rm -f "$work/$window".*
 echo "Power activity: $window window of $plusargs on $top_netlist and $partition_netlist"
 
 # Copy the cell models
-timeout "$limit" "$scripts/cell_models.sh" "$work/cells" > "$work/$window.cells.log" 2>&1 || \
+# Each window has its own copy, so that windows can run side by side
+timeout "$limit" "$scripts/cell_models.sh" "$work/cells.$window" > "$work/$window.cells.log" 2>&1 || \
   fail "no cell models (see $work/$window.cells.log)"
 libraries=()
 while read -r file; do
   libraries+=("$SIMULATOR_LIBRARY" "$file")
-done < "$work/cells/cells.txt"
+done < "$work/cells.$window/cells.txt"
 simulate() {
   timeout "$limit" $SIMULATOR ${SIMULATOR_OPTIONS:-} ${SIMULATOR_POWER_OPTIONS:-} "$@" \
     $SIMULATOR_TOP "$POWER_BENCH_TOP" $POWER_BENCH "$top_netlist" "$partition_netlist" $MACRO_MODELS \

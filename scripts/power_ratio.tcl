@@ -5,7 +5,7 @@ set partition $::env(POWER_PARTITION)
 set scope $::env(POWER_SCOPE)
 set limit $::env(POWER_LIMIT_PCT)
 set coverage_limit $::env(POWER_COVERAGE_PCT)
-set windows {workload sleep}
+set windows {workload gated sleep}
 
 proc progress {text} {
   puts "Power: $text ([expr {[clock seconds] - $::started}] s)"
@@ -403,7 +403,7 @@ proc print_row {name row} {
   puts [format "Power:   %-14s %10.3f %10.3f %10.3f %10.3f %10.3f" $name {*}$row]
 }
 
-# Read both windows, check them and measure their power
+# Read every window, check it and measure its power
 set digests [dict create]
 foreach window $windows {
   set activity_file $::env(POWER_[string toupper $window]_ACTIVITY)
@@ -411,7 +411,7 @@ foreach window $windows {
   set length [expr {$to - $from}]
   progress "$window window from $from to $to ns, activity from [file tail $activity_file]"
 
-  # Refuse one activity for both windows
+  # Refuse one activity for two windows
   set digest [lindex [exec sha256sum $activity_file] 0]
   if {[dict exists $digests $digest]} {
     refuse "the $window activity is identical to the [dict get $digests $digest] activity ([file tail $activity_file])"
@@ -482,10 +482,15 @@ foreach window $windows {
 if {$total(workload) <= 0} {
   refuse "the workload window has no standard-cell power"
 }
-set ratio [expr {100.0 * $total(sleep) / $total(workload)}]
-set verdict [expr {$ratio <= $limit ? "PASS" : "FAIL"}]
-puts [format "POWER RATIO %s: drained and gated standard cells %.3f mW against %.3f mW at full load, %.2f%% (limit %s%%)" \
-  $verdict $total(sleep) $total(workload) $ratio $limit]
+set gated_ratio [expr {100.0 * $total(gated) / $total(workload)}]
+set sleep_ratio [expr {100.0 * $total(sleep) / $total(workload)}]
+puts [format "Power: SLEEP, every regional gate closed, %.3f mW against %.3f mW at full load, %.2f%%" \
+  $total(sleep) $total(workload) $sleep_ratio]
+
+# Judge GATED, where the center and route table regions still run for the reload, and SLEEP as well
+set verdict [expr {$gated_ratio <= $limit && $sleep_ratio <= $limit ? "PASS" : "FAIL"}]
+puts [format "POWER RATIO %s: drained and gated standard cells (GATED) %.3f mW against %.3f mW at full load, %.2f%%,\
+ and %.2f%% in SLEEP (limit %s%%)" $verdict $total(gated) $total(workload) $gated_ratio $sleep_ratio $limit]
 if {$verdict ne "PASS"} {
   exit 1
 }

@@ -1147,6 +1147,12 @@ module taormina_icp_tb;
     wait_state(ST_GATED, 100);
     expect_error(1'b0, port_reg(3, PORT_STATUS), 0, "port register read while GATED");
     reg_check(REG_ROUTE + 16'h0014, route_table[5], 32'hFFFF_FFFF, "route entry 5 while GATED");
+
+    note("idle in GATED");
+    $display("FIGURE gated_from_ns %0.0f", $realtime);
+    wait_lclk(3000);
+    $display("FIGURE gated_to_ns %0.0f", $realtime);
+    reg_check(REG_STATE, ST_GATED, 32'h7, "STATE after the idle time in GATED");
     command(CMD_SLEEP);
     wait_state(ST_SLEEP, 100);
     expect_error(1'b0, REG_ROUTE + 16'h0014, 0, "route table read in SLEEP");
