@@ -401,8 +401,9 @@ the sequencer refuses new accesses to the affected regions with an ERROR
 response and waits for an outstanding access to end, so no AHB-Lite transfer
 can hang on a stopped clock. The center and route table regions stay open
 while the partitions are gated, so that you can reload the route table and the
-control registers. SLEEP closes them too, and the drained and gated power
-target is measured in that state. The commands and states are in
+control registers. SLEEP closes them too. The drained and gated power target
+is judged in GATED, the state in which every reload happens, and the figure in
+SLEEP is given beside it. The commands and states are in
 *Taormina-ICP interface*, "Drain, reload and restart".
 
 Floorplan
@@ -719,7 +720,7 @@ Measured values are kept in the run records.
    * - standard-cell power, all ports drained and gated
      - 15% of full load at most (TT, workload activity)
      - power script with activity from the top bench runs ``test=workload``
-       and ``test=sleep``
+       and ``test=sleep``, which idles in GATED and then in SLEEP
    * - static IR drop
      - 2% per rail (0.5% partition, 1.5% top), 3 mW per SRAM
      - sign-off IR check of both levels, IR analysis of the partition at its

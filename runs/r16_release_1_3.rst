@@ -1,5 +1,5 @@
 Run 16: six link, crossbar and AHB-Lite faults mended, release 1.3
-=================================================================
+==================================================================
 
 Simulation of release 1.2's RTL at the ports of ``taormina_icp`` and
 ``icp_port`` showed six faults: a stale ``init_ack`` in the init flit made at
@@ -219,7 +219,8 @@ review lists them.
 
 The project's checks all passed: flat timing (table above), the clock
 reports, SLVT share (8.7% partition, 16.6% top, 10.3% block), the power ratio
-(7.322 mW drained and gated against 306.478 mW at full load, 2.39%), scan
+(7.322 mW in SLEEP against 306.478 mW at full load, 2.39%; GATED is in the
+next section), scan
 shift through 4 and 35 chains, the four-state check, the floorplan checks,
 ``make bench-runs`` (37 runs, ``test=reset_short`` failing as listed) and
 every fault check.
@@ -256,6 +257,52 @@ CI
 ``make ci`` runs ``make bench-runs`` and ``make check-faults-bench`` in place
 of the ECO's bench scripts. ``.ci/run`` passed on a clean clone of commit
 539fb33 with an empty HOME in 14 minutes 47 seconds, alone on the machine.
+
+Power in GATED
+--------------
+
+The requirement's drained and gated state is GATED: the eight partition
+gates are closed, and the control, center and route table regions keep
+running for the reload. The closing run's power check measured SLEEP only,
+where the center and route table gates are closed too, and so left out about
+6,000 register bits on a running lclk and their clock tree. ``test=sleep``
+now idles 3,000 cycles in GATED before it enters SLEEP, with a window of its
+own, and ``make check-power-ratio`` judges GATED against 15% and gives SLEEP
+beside it. It ran after the closing run, on the closing run's final netlists
+and parasitics (the same files, by hash, in the working build), not within
+``make signoff``:
+
+.. list-table:: Standard-cell power at TT on the final netlists (mW)
+   :header-rows: 1
+
+   * - window
+     - top
+     - eight partitions
+     - block
+     - share of full load
+   * - workload (full load)
+     - 88.226
+     - 218.251
+     - 306.478
+     - 100%
+   * - GATED
+     - 18.514
+     - 2.027
+     - 20.542
+     - 6.70%
+   * - SLEEP
+     - 5.294
+     - 2.023
+     - 7.317
+     - 2.39%
+
+::
+
+    POWER RATIO PASS: drained and gated standard cells (GATED) 20.542 mW against 306.478 mW at full load, 6.70%, and 2.39% in SLEEP (limit 15%)
+
+Of the 18.5 mW at the top in GATED, 7.2 mW is its clock tree, which keeps
+running in the center and route table regions. ``make check-faults-power``
+refused its five faults with the GATED window in place.
 
 What went unchecked
 -------------------
