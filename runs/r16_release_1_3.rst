@@ -268,9 +268,9 @@ where the center and route table gates are closed too, and so left out about
 6,000 register bits on a running lclk and their clock tree. ``test=sleep``
 now idles 3,000 cycles in GATED before it enters SLEEP, with a window of its
 own, and ``make check-power-ratio`` judges GATED against 15% and gives SLEEP
-beside it. It ran after the closing run, on the closing run's final netlists
-and parasitics (the same files, by hash, in the working build), not within
-``make signoff``:
+beside it. It ran at commit 7bbeb47, after the closing run, on the closing
+run's final netlists and parasitics (the same files, by hash, in the working
+build), not within ``make signoff``:
 
 .. list-table:: Standard-cell power at TT on the final netlists (mW)
    :header-rows: 1
