@@ -36,7 +36,7 @@ beat 7 hold the CRC-64.
      - 0 idle, 1 data, 2 init; 3 to 7 are reserved and received as a bad flit
    * - [3]
      - init_ack
-     - in an init flit, 1 when the sender has already received an init flit
+     - in an init flit, 1 once an init flit has arrived after the sender's quiet time
    * - [5:4]
      - vc
      - virtual channel of the flit on this link; bit 5 is the traffic class
@@ -163,9 +163,11 @@ While locked, the receiver checks only the beat at each flit boundary. If at
 least 3 of its 4 lanes match, the beat is a marker and is dropped; otherwise it
 is the header of the next flit. Payload beats are never taken as markers, so a
 payload equal to a marker is delivered. After 4 consecutive bad flits (bad CRC
-or reserved type) the receiver hunts again and relocks on the next marker. A
-single bit error therefore never moves the flit boundary, and costs one replay
-at most.
+or reserved type) the receiver hunts again. It starts to hunt at most 16 cycles
+after the last beat of the fourth bad flit is at ``phy_rx_data``, and a marker
+before that is not used. It then relocks on the next marker, a replay's or the
+periodic one. A single bit error therefore never moves the flit boundary, and
+costs one replay at most.
 
 Link protocol
 -------------

@@ -669,7 +669,8 @@ byte, so it can never be taken for a marker without at least 5 bit errors.
 A single bit error therefore cannot move the flit boundary, and costs at most
 one replay. After 4 consecutive bad flits (bad CRC or reserved type) the
 receiver hunts again, and the transmitter sends a marker before every replay,
-so it relocks quickly.
+so it relocks on a replay's marker that comes after the hunt has started, and
+otherwise on the next periodic marker.
 The rules are in *Taormina-ICP interface*, "Alignment markers" and "Receive
 framing".
 
