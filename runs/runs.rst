@@ -320,3 +320,25 @@ area in um2. A dash means that the stage was not reached.
      - 0
      - 316,327
      - r16_release_1_3
+   * - 17
+     - icp_port
+     - 3a8352b
+     - release 1.3's design rebuilt, whole sign-off and release bars
+     - +3.49 (sign-off)
+     - 0
+     - +1.22 (sign-off)
+     - 3 tracks on 3 edges
+     - 0
+     - 14,783
+     - r17_rebuild_and_release_bars
+   * - 17
+     - taormina_icp
+     - 3a8352b
+     - release 1.3's design rebuilt, whole sign-off and release bars
+     - +78.2 (sign-off)
+     - 0
+     - +1.31 (sign-off)
+     - 59
+     - 0
+     - 316,327
+     - r17_rebuild_and_release_bars

@@ -14,9 +14,11 @@ icp_port,setup_slack_ns,0.003492
 icp_port,synth_cells,26309
 icp_port,timed_endpoints,29620
 icp_port,wire_length_um,238801
+taormina_icp,bench_gated_from_ns,1716
+taormina_icp,bench_gated_to_ns,4424
 taormina_icp,bench_link_beats_per_kcycle,997.5
-taormina_icp,bench_sleep_from_ns,1764
-taormina_icp,bench_sleep_to_ns,4472
+taormina_icp,bench_sleep_from_ns,4480
+taormina_icp,bench_sleep_to_ns,7188
 taormina_icp,bench_workload_from_ns,817
 taormina_icp,bench_workload_to_ns,4431
 taormina_icp,cell_area_um2,9915.99
