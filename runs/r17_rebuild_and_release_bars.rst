@@ -100,6 +100,9 @@ the longest (83 and 63 minutes). The record check compared 17 figures of the
 partition and 22 of the top with ``runs/signoff.csv``, and nothing stood in
 ``signoff/pending``.
 
+``make handoff`` then wrote every view of both levels from the same
+databases in 1 minute 12 seconds (``HANDOFF PASS``).
+
 What this run does not show
 ---------------------------
 
@@ -107,4 +110,3 @@ What this run does not show
   as unchecked or open: design review rows 33 and 34, the top's two mutant
   survivors, the hold-off bound resting on a probe, the top hold at FF of
   +1.31 ps and the rest stand as run 16's record gives them.
-- ``make handoff`` was not run on this run's databases.
